@@ -205,8 +205,11 @@ Order of segment sides
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each core sends the sides of one span in order: top to bottom for a vertical span, left to right for a
-horizontal span. It may interleave the sides of its different spans in any order. The horizontal span's
-sides include its crossing segments.
+horizontal span. It may interleave the sides of its different spans in any order, with one exception: where
+its region lies between two horizontal spans (a middle slice), it must send its side of a column's upper span
+before its side of the same column's lower span. Decoding top to bottom gives this order. A core that sends
+the lower side first can be held by ``ready`` behind its own later data, and the stitcher then stops. The
+horizontal span's sides include its crossing segments.
 
 Write-back beats
 ----------------
