@@ -329,9 +329,9 @@ Boundary strength (clause 8.7.2.4) of a span edge, from the two records:
   more;
 * otherwise, with two motion vectors for two different pictures on each side, 1 if the two vectors for the
   same picture differ by 4 or more in a component;
-* otherwise, with two motion vectors for the same picture on each side, 1 if both the list 0 pair and the
-  list 1 pair, and also one of the crossed pairs (P list 0 with Q list 1, P list 1 with Q list 0), differ
-  by 4 or more in a component;
+* otherwise, with two motion vectors for the same picture on each side, 1 if the list 0 pair or the list 1
+  pair differs by 4 or more in a component, and also one of the crossed pairs (P list 0 with Q list 1,
+  P list 1 with Q list 0) differs by 4 or more in a component;
 * otherwise 0.
 
 A crossing segment inside a vertical span uses ``xbs`` and ``xcross_ok`` of the lower vertical record. A
