@@ -270,8 +270,8 @@ Order of beats
 ~~~~~~~~~~~~~~
 
 A horizontal segment's luma beat leaves before its chroma beat. Beats of different segments and regions
-leave in the order in which their last filter pass completes. The write buffer must not rely on any other
-order.
+leave in the order in which their last filter pass completes, except a horizontal chroma beat, which leaves
+when it is flushed and may follow beats of later passes. The write buffer must not rely on any other order.
 
 Events
 ------
