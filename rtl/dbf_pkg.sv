@@ -182,4 +182,70 @@ package dbf_pkg;
     logic [3:0] pic;
   } wb_beat_t;
 
+  // Write-back queue entry: a beat without its zero bits, and the done tags it carries
+  typedef struct packed {
+    logic [STRIP_BITS-1:0] data;
+    logic [1:0] kind;
+    logic [9:0] x;
+    logic [9:0] y;
+    logic [1:0] beat;
+    logic [2:0] mask;
+    logic [3:0] pic;
+    done_tag_t done0;
+    done_tag_t done1;
+  } wb_entry_t;
+
+  // Boundary span of a picture, positions in units of 4 luma samples (boundary tracker)
+  typedef struct packed {
+    logic valid;
+    logic dir;
+    logic [9:0] pos;
+    logic [9:0] start;
+    logic [9:0] stop;
+    logic [1:0] p_port;
+    logic [1:0] q_port;
+    logic head_edge;
+    logic tail_edge;
+    logic head_cross;
+    logic head_point;
+    logic tail_cross;
+    logic tail_point;
+  } span_t;
+
+  // Crossing point of a picture, where a vertical span ends on a horizontal boundary (boundary tracker)
+  typedef struct packed {
+    logic valid;
+    logic [9:0] x;
+    logic [9:0] y;
+    logic upper_valid;
+    logic [2:0] upper;
+    logic lower_valid;
+    logic [2:0] lower;
+    logic [2:0] left;
+    logic [2:0] right;
+  } point_t;
+
+  // Picture table states (boundary tracker)
+  typedef enum logic [1:0] {
+    PICTURE_FREE = 2'd0,
+    PICTURE_BUILD = 2'd1,
+    PICTURE_WAIT = 2'd2,
+    PICTURE_ACTIVE = 2'd3
+  } picture_state_e;
+
+  // Accepted configuration of one picture (boundary tracker)
+  localparam int MAX_SPANS = 5;
+  localparam int MAX_POINTS = 2;
+
+  typedef struct packed {
+    picture_state_e state;
+    logic [3:0] pic;
+    logic [3:0] owners;
+    logic signed [4:0] cb_qp_offset;
+    logic signed [4:0] cr_qp_offset;
+    logic tile_block;
+    span_t [MAX_SPANS-1:0] spans;
+    point_t [MAX_POINTS-1:0] points;
+  } picture_t;
+
 endpackage

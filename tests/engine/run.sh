@@ -11,18 +11,18 @@ cd "$repo"
 
 rtl="rtl/dbf_pkg.sv rtl/clock_gate.sv rtl/beta_table.sv rtl/tc_table.sv rtl/chroma_qp_table.sv"
 rtl="$rtl rtl/edge_params.sv rtl/luma_decision.sv rtl/luma_filter.sv rtl/chroma_filter.sv rtl/filter_engine.sv"
-bench="tests/engine/ICGx1_ASAP7_75t_R.sv tests/engine/segment_model.sv tests/engine/filter_engine_tb.sv"
+bench="tb/models/ICGx1_ASAP7_75t_R.sv tests/engine/segment_model.sv tests/engine/filter_engine_tb.sv"
 failed=0
 
 echo "engine: lint"
-if ! verilator --lint-only -Wall -Irtl tests/engine/lint.vlt $rtl tests/engine/ICGx1_ASAP7_75t_R.sv \
+if ! verilator --lint-only -Wall -Irtl tests/engine/lint.vlt $rtl tb/models/ICGx1_ASAP7_75t_R.sv \
      --top-module filter_engine; then
   echo "engine: lint FAILED"
   failed=1
 fi
 
 echo "engine: parse with read_slang"
-if ! yosys -q -p "read_slang $rtl tests/engine/ICGx1_ASAP7_75t_R.sv --top filter_engine" > "$build/parse.log" 2>&1; then
+if ! yosys -q -p "read_slang $rtl tb/models/ICGx1_ASAP7_75t_R.sv --top filter_engine" > "$build/parse.log" 2>&1; then
   cat "$build/parse.log"
   echo "engine: parse FAILED"
   failed=1

@@ -11,7 +11,7 @@ verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2 \
   "$root/rtl/dbf_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/reset_sync.sv" \
   "$root/rtl/transpose_half.sv" "$root/rtl/transpose_buffer.sv" "$root/rtl/crossing_control.sv" \
   "$root/rtl/writeback_queue.sv" "$root/rtl/packer.sv" "$root/rtl/writeback_path.sv" \
-  "$root/tests/writeback/ICGx1_ASAP7_75t_R.sv" "$root/tests/writeback/writeback_path_tb.sv" > "$build/build.log" 2>&1 \
+  "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tests/writeback/writeback_path_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo FAIL; exit 1; }
 
 status=0

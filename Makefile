@@ -1,0 +1,41 @@
+# Stitcher build
+
+SHELL := /bin/bash
+CONFIG := signoff/dbf_stitcher.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: help lint unit bench ci signoff early clean
+help:
+	@echo "make lint        lint the RTL"
+	@echo "make unit        unit benches of the engine, the write-back path and the model"
+	@echo "make bench       top-level bench and mutants through the sign-off command"
+	@echo "make synth ... finish, eco   layout stages (flow/flow.mk)"
+	@echo "make ci          what CI runs"
+	@echo "make signoff     every result from a clean checkout, the sign-off run and the own checks"
+	@echo "make model       protocol models (outside CI)"
+
+include flow/flow.mk
+include scripts/checks.mk
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -f rtl/files.f tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.sv --top-module dbf_stitcher
+
+# Unit benches
+unit:
+	tests/model/run.sh
+	tests/engine/run.sh
+	tests/writeback/run.sh
+
+# Top-level bench through the sign-off command
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Constraints and taps on the stitched placement
+early: $(stitch_stamp)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out build/signoff/early
+
+ci: lint bench flow-checks early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,98 @@
+# Layout flow stages
+
+include tools/tools.mk
+
+FLOW_BUILD ?= build/flow
+FILE_LIST ?= rtl/files.f
+FLOW_SDC ?= constraints/flow.sdc
+export FLOW_BUILD FLOW_SDC
+
+STAMPS := $(FLOW_BUILD)/stamps
+LOGS := $(FLOW_BUILD)/logs
+
+# Stage keys
+# A stage's key hashes the content of what it reads and the key of the stage before it, so a
+# stage runs again when and only when a file in its chain changes, whatever the file dates say.
+key = $(shell { echo '$(1)'; cat $(sort $(wildcard $(2))); } | sha256sum | cut -c1-16)
+
+rtl_sources := $(filter-out +incdir% -I%,$(shell sed -e 's://.*::' $(FILE_LIST) 2>/dev/null))
+constraint_files := constraints/clock.tcl constraints/ports.tcl $(FLOW_SDC)
+common_inputs := tools/tools.mk flow/kit.tcl flow/setup.tcl $(constraint_files)
+
+synth_key := $(call key,,$(FILE_LIST) $(rtl_sources) tools/synth.tcl tools/tools.mk flow/kit.tcl $(constraint_files))
+synth_stamp := $(STAMPS)/synth.$(synth_key)
+
+.PHONY: synth
+synth: $(synth_stamp)
+
+$(synth_stamp):
+	@mkdir -p $(STAMPS) $(LOGS)
+	@rm -f $(STAMPS)/synth.*
+	@echo "synth: $(FILE_LIST) into $(FLOW_BUILD)/synth"
+	@$(call synthesize,$(FILE_LIST),$(FLOW_SDC),$(FLOW_BUILD)/synth) > $(LOGS)/synth.log 2>&1 \
+		|| { tail -20 $(LOGS)/synth.log; echo "synth: failed, see $(LOGS)/synth.log"; exit 1; }
+	@cat $(FLOW_BUILD)/synth/summary.txt
+	@touch $@
+
+# One layout stage: name, stage before it, script, further inputs
+define layout_stage
+$(1)_key := $$(call key,$$($(2)_key),$(3) $(4) $$(common_inputs))
+$(1)_stamp := $$(STAMPS)/$(1).$$($(1)_key)
+
+.PHONY: $(1)
+$(1): $$($(1)_stamp)
+
+$$($(1)_stamp): $$($(2)_stamp)
+	@mkdir -p $$(STAMPS) $$(LOGS)
+	@rm -f $$(STAMPS)/$(1).*
+	@echo "$(1): $(3)"
+	@FLOW_STAGE=$(1) $$(call layout,$(3)) > $$(LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $$(LOGS)/$(1).log; echo "$(1): failed, see $$(LOGS)/$(1).log"; exit 1; }
+	@touch $$@
+endef
+
+$(eval $(call layout_stage,floorplan,synth,flow/floorplan.tcl,flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+$(eval $(call layout_stage,scan,floorplan,flow/scan_swap.tcl))
+$(eval $(call layout_stage,place_global,scan,flow/place.tcl))
+$(eval $(call layout_stage,stitch,place_global,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,place,stitch,flow/place.tcl))
+$(eval $(call layout_stage,cts,place,flow/cts.tcl))
+$(eval $(call layout_stage,route,cts,flow/route.tcl))
+$(eval $(call layout_stage,finish,route,flow/finish.tcl,flow/image.tcl))
+$(eval $(call layout_stage,eco,finish,flow/eco.tcl))
+
+# Checks of the stitched design
+# The flow runs through global placement and the scan stitch, then holds the database to the
+# constraints and the floorplan, and proves its netlist equal to the RTL.
+CHECK_STAGE ?= stitch
+
+.PHONY: flow-checks check-constraints check-floorplan check-floorplan-cases prove-synth prove-layout
+flow-checks: check-constraints check-floorplan check-floorplan-cases prove-layout
+
+check-constraints: $(stitch_stamp)
+	@CHECK_STAGE=$(CHECK_STAGE) $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|check)' $(LOGS)/check_placed.log; exit $$status
+
+check-floorplan: $(stitch_stamp)
+	@CHECK_STAGE=$(CHECK_STAGE) $(call layout,scripts/check_floorplan.tcl) > $(LOGS)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|NOTE|check)' $(LOGS)/check_floorplan.log; exit $$status
+
+# Each case spoils a copy of the database, and the check must then fail on the item it names.
+floorplan_cases := $(wildcard tests/cases/floorplan/*.tcl)
+check-floorplan-cases: $(stitch_stamp)
+	@for case in $(floorplan_cases); do \
+		name=$$(basename $$case .tcl); \
+		CHECK_STAGE=$(CHECK_STAGE) CHECK_SPOIL=$$case $(call layout,scripts/check_floorplan.tcl) \
+			> $(LOGS)/case_$$name.log 2>&1 && { echo "case $$name: the check passed a spoiled design"; exit 1; }; \
+		expected=$$(sed -n 's/^# fails: //p' $$case); \
+		grep -q "^FAIL $$expected" $(LOGS)/case_$$name.log \
+			|| { echo "case $$name: no FAIL $$expected"; exit 1; }; \
+		echo "case $$name: failed as expected on $$expected"; \
+	done; \
+	[ -n "$(floorplan_cases)" ] || { echo "no cases in tests/cases/floorplan"; exit 1; }
+
+prove-synth: $(synth_stamp)
+	@$(call prove,synth,$(FLOW_BUILD)/synth/synth.v,$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/prove_synth)
+
+prove-layout: $(stitch_stamp)
+	@$(call prove,layout,$(FLOW_BUILD)/$(CHECK_STAGE).v,$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/prove_layout)

@@ -1,0 +1,42 @@
+# Placement
+# The place_global stage places the scan-swapped design for chain stitching. The place stage starts from
+# the stitched design and repairs it.
+
+source flow/setup.tcl
+
+# Spread the cells below the placer's default density
+# The cells fill only about 30% of the free rows, and spreading them leaves the pin channels room to route.
+set density 0.55
+
+# Place for wire length and timing, or settle the stitched chains into the placement
+if {$stage eq "place_global"} {
+    global_placement -timing_driven -density $density
+    save_stage
+    exit
+}
+global_placement -incremental -timing_driven -density $density
+
+# Buffer the ports
+# Every switching port needs its own buffer at sign-off, and the registers behind the ports stay next to them.
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup before the clock tree
+repair_timing -setup -setup_margin 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the stage
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage

@@ -1,0 +1,3 @@
+# Clock of the late-macro case
+
+create_clock -name clk -period 1000 [get_ports clk]

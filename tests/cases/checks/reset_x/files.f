@@ -1,0 +1,1 @@
+tests/cases/checks/reset_x/dbf_stitcher.sv
