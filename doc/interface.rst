@@ -59,7 +59,13 @@ packet lists the regions. The stitcher accepts a configuration when all of these
 * every region lies inside the picture and has a positive width and height;
 * the regions do not overlap and together cover the picture;
 * no core owns more than one region;
-* every region edge that is not a picture edge lies on a multiple of 16 luma samples.
+* every region edge that is not a picture edge lies on a multiple of 16 luma samples;
+* every point where a vertical boundary ends on, or passes, a horizontal boundary inside the picture has a
+  horizontal span on both sides of it, so that both of its crossing segments are horizontal span segments.
+
+The last rule accepts every layout of horizontal bands that are each split vertically (grids, slices, and
+tiles grouped as in a 3x2 grid with T junctions), and refuses, for example, one region of the full height
+beside two stacked regions. Such a layout is not supported by this design.
 
 A picture may have several horizontal boundaries over one column (for example four full-width slices).
 
