@@ -423,8 +423,10 @@ Reset
 ~~~~~
 
 ``rst_n`` resets the whole block, which has one clock domain. The ports close one cycle before the logic
-enters reset and open one cycle after it leaves: from the second synchronizer stage on, every ``inN_ready``,
-``wb_valid`` and ``done_valid`` is low, and no beat is accepted or sent. Every stored side, table and queued
+enters reset and open one cycle after it leaves. Each of ``inN_ready``, ``wb_valid`` and ``done_valid`` is a
+register that the second synchronizer stage clears: it is low from the cycle after that stage falls until the
+cycle after the third stage rises, and no beat is accepted or sent in that time. A transfer in the cycle in
+which the second stage falls still completes, and is then lost with the reset. Every stored side, table and queued
 beat is lost. After reset each port discards beats until its next configuration beat 0, and a picture whose
 configuration a core has skipped is dropped (code 4), so that sides of different pictures are never paired.
 A beat offered in the first cycle in which ``ready`` is high again is accepted.

@@ -292,8 +292,8 @@ module packer
     .accepted(accepted)
   );
 
-  // Close the port from the second reset stage on
-  assign wb_valid = out_valid && port_open;
+  // Drive wb_valid straight from its register, which the second reset stage clears
+  assign wb_valid = out_valid;
   assign wb_data = {16'd0, out_entry.data};
   assign wb_kind = out_entry.kind;
   assign wb_x = out_entry.x;

@@ -77,10 +77,10 @@ module writeback_queue
   logic empty;
   logic take;
 
-  assign load = !out_valid || (wb_ready && port_open);
+  assign load = !out_valid || wb_ready;
   assign empty = count == 5'd0;
   assign take = load && (!empty || push_count != 2'd0);
-  assign accepted = out_valid && wb_ready && port_open;
+  assign accepted = out_valid && wb_ready;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -90,6 +90,8 @@ module writeback_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      out_valid <= 1'b0;
+    end else if (!port_open) begin
       out_valid <= 1'b0;
     end else if (load) begin
       out_valid <= !empty || push_count != 2'd0;

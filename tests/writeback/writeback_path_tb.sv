@@ -930,6 +930,7 @@ module writeback_path_tb;
   done_tag_t [1:0] ack_due;
   logic [1:0] ack_due_valid = 2'b00;
   int last_accept_cycle = 0;
+  logic port_open_before = 1'b0;
   int accepted_log [$];
 
   task automatic observe(int now);
@@ -965,7 +966,9 @@ module writeback_path_tb;
     if (credits < credits_low) credits_low = credits;
 
     // Write-back handshake and contents
-    if (!port_open && wb_valid) fail("wb_valid while the port is closed");
+    // wb_valid comes from a register, so it falls one cycle after the port closes
+    if (!port_open && !port_open_before && wb_valid) fail("wb_valid while the port is closed");
+    port_open_before = port_open;
     actual = '0;
     actual.data = wb_data[239:0];
     actual.kind = wb_kind;
