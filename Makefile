@@ -16,6 +16,7 @@ help:
 
 include flow/flow.mk
 include scripts/checks.mk
+include model/murphi/model.mk
 
 # RTL
 lint:
