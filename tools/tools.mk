@@ -6,7 +6,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3)
 # layout SCRIPT, from the project root; the stage comes in FLOW_STAGE
 layout = laypnr -exit -no_init -no_splash $(1)
 
-# prove synth|layout NETLIST STAGES_DIR WORK_DIR
+# prove synth NETLIST STAGES_DIR WORK_DIR, or layout NETLIST SYNTH_NETLIST WORK_DIR
 prove = tools/equivalence.sh $(1) $(2) $(3) $(4)
 
 # simulate FILE_LIST TOP, with further options after
