@@ -67,7 +67,7 @@ $(eval $(call layout_stage,eco,finish,flow/eco.tcl))
 CHECK_STAGE ?= stitch
 
 .PHONY: flow-checks check-constraints check-floorplan check-floorplan-cases prove-synth prove-layout
-flow-checks: check-constraints check-floorplan check-floorplan-cases prove-layout
+flow-checks: check-constraints check-floorplan check-floorplan-cases prove-synth prove-layout
 
 check-constraints: $(stitch_stamp)
 	@CHECK_STAGE=$(CHECK_STAGE) $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed.log 2>&1; \
@@ -94,5 +94,6 @@ check-floorplan-cases: $(stitch_stamp)
 prove-synth: $(synth_stamp)
 	@$(call prove,synth,$(FLOW_BUILD)/synth/synth.v,$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/prove_synth)
 
+# The layout's netlist is proved against the synthesized one, which prove-synth proves against the RTL.
 prove-layout: $(stitch_stamp)
-	@$(call prove,layout,$(FLOW_BUILD)/$(CHECK_STAGE).v,$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/prove_layout)
+	@$(call prove,layout,$(FLOW_BUILD)/$(CHECK_STAGE).v,$(FLOW_BUILD)/synth/synth.v,$(FLOW_BUILD)/prove_layout)
