@@ -64,7 +64,8 @@
       "+test=slices_tiles",
       "+test=last_beat_hold",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/stitch_model.sv",

@@ -1,0 +1,1614 @@
+// Stitcher testbench
+
+`timescale 1ns / 1ps
+
+module dbf_stitcher_tb;
+  import hevc_deblock_pkg::*;
+  import stitch_model::*;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [1:0] kind;
+    int not_before;
+    int picture;
+    int segment;
+    bit side;
+    bit last;
+  } beat_t;
+
+  typedef struct {
+    int from;
+    int to;
+  } reset_window_t;
+
+  typedef struct {
+    int code;
+    int pic;
+    int port;
+  } error_event_t;
+
+  localparam int PICTURE_ACTIVE = 0;
+  localparam int PICTURE_REFUSED = 1;
+  localparam int PICTURE_DEAD = 2;
+  localparam int PICTURE_DONE = 3;
+
+  localparam int ORDER_INTERLEAVE = 0;
+  localparam int ORDER_HORIZONTAL_FIRST = 1;
+  localparam int ORDER_VERTICAL_FIRST = 2;
+  localparam int ORDER_RANDOM = 3;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HOLD_LAST = 2;
+
+  localparam int MAX_ERRORS = 20;
+
+  // After reset the first configuration to arrive sets the current picture, so cores that own no region of the
+  // first picture hold back their later pictures by this many cycles
+  localparam int FIRST_PICTURE_DELAY = 40;
+  localparam int QUIET_LIMIT = 4000;
+
+  // Clock and reset
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  // Ingress streams
+  logic in_valid [4];
+  logic in_ready [4];
+  logic [127:0] in_data [4];
+  logic [1:0] in_kind [4];
+
+  // Write-back stream
+  logic wb_valid;
+  logic wb_ready;
+  logic [255:0] wb_data;
+  logic [1:0] wb_kind;
+  logic [9:0] wb_x;
+  logic [9:0] wb_y;
+  logic [1:0] wb_beat;
+  logic [2:0] wb_mask;
+  logic [3:0] wb_pic;
+
+  // Events
+  logic done_valid;
+  logic [1:0] done_kind;
+  logic [3:0] done_code;
+  logic [3:0] done_pic;
+  logic [9:0] done_x;
+  logic [9:0] done_y;
+
+  logic [7:0] scan_out;
+
+  dbf_stitcher dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in0_valid(in_valid[0]),
+    .in0_ready(in_ready[0]),
+    .in0_data(in_data[0]),
+    .in0_kind(in_kind[0]),
+    .in1_valid(in_valid[1]),
+    .in1_ready(in_ready[1]),
+    .in1_data(in_data[1]),
+    .in1_kind(in_kind[1]),
+    .in2_valid(in_valid[2]),
+    .in2_ready(in_ready[2]),
+    .in2_data(in_data[2]),
+    .in2_kind(in_kind[2]),
+    .in3_valid(in_valid[3]),
+    .in3_ready(in_ready[3]),
+    .in3_data(in_data[3]),
+    .in3_kind(in_kind[3]),
+    .wb_valid(wb_valid),
+    .wb_ready(wb_ready),
+    .wb_data(wb_data),
+    .wb_kind(wb_kind),
+    .wb_x(wb_x),
+    .wb_y(wb_y),
+    .wb_beat(wb_beat),
+    .wb_mask(wb_mask),
+    .wb_pic(wb_pic),
+    .done_valid(done_valid),
+    .done_kind(done_kind),
+    .done_code(done_code),
+    .done_pic(done_pic),
+    .done_x(done_x),
+    .done_y(done_y),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  int cycle = 0;
+  string test_name = "workload";
+  int seed = 1;
+  int unsigned random_state = 1;
+  int errors = 0;
+  string first_error = "";
+
+  beat_t port_queue [4][$];
+  int idle_per_100 [4] = '{0, 0, 0, 0};
+  int ready_mode = READY_ALWAYS;
+  int drop_per_100 = 0;
+  int burst_left = 0;
+  int hold_left = 0;
+  bit held_this_beat = 0;
+
+  picture_model pictures [$];
+  int picture_state [$];
+  int picture_done_cycle [$];
+  int picture_config_cycle [$];
+  int picture_copies [$];
+  int early_beats [4] = '{0, 0, 0, 0};
+  int picture_generation [$];
+  int picture_entry_cycle [$];
+  int picture_exit_cycle [$];
+  bit picture_refused [$];
+  int picture_port_beats [$][4];
+  int generation = 0;
+  int first_accept [4] = '{-1, -1, -1, -1};
+  int pic_lookup [16];
+
+  reset_window_t reset_windows [$];
+  error_event_t expected_errors [$];
+
+  int open_picture = -1;
+  int open_unit = -1;
+  bit previous_wait = 0;
+  logic [286:0] previous_beat;
+  int last_activity = 0;
+  int last_output = 0;
+  int watchdog_cycle = 200000;
+  int beats_accepted = 0;
+  int first_side_cycle = -1;
+  int planned_segments [$];
+  bit planned_sides [$];
+
+  // Random numbers from a seeded xorshift
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic void error(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop_now(string message);
+    check_picture_window();
+    $display("BENCH FAIL: %s", message);
+    $finish;
+  endfunction
+
+  // A picture enters (a third beat on one port) only once the picture two ahead of it is done. Refused
+  // pictures hold no place, and the slack covers the event queue.
+  function automatic void check_picture_window();
+    int earlier [$];
+    foreach (pictures[k]) begin
+      earlier.delete();
+      for (int j = 0; j < k; j++)
+        if (picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j])
+          earlier.push_back(j);
+      if (earlier.size() < 2 || picture_entry_cycle[k] < 0)
+        continue;
+      if (picture_exit_cycle[earlier[earlier.size() - 2]] < 0
+          || picture_entry_cycle[k] < picture_exit_cycle[earlier[earlier.size() - 2]] - 8)
+        error($sformatf("picture %0d entered in cycle %0d, while picture %0d was still open (done in cycle %0d)",
+                        pictures[k].cfg.pic, picture_entry_cycle[k], pictures[earlier[earlier.size() - 2]].cfg.pic,
+                        picture_exit_cycle[earlier[earlier.size() - 2]]));
+    end
+  endfunction
+
+  // Reset windows: rst_n is low after edge from until edge to
+  function automatic bit reset_driven(int edge_number);
+    foreach (reset_windows[i])
+      if (edge_number >= reset_windows[i].from && edge_number < reset_windows[i].to)
+        return 1;
+    return 0;
+  endfunction
+
+  // Ports closed from the second synchronizer stage until the logic leaves reset
+  function automatic bit ports_closed(int edge_number);
+    foreach (reset_windows[i])
+      if (edge_number >= reset_windows[i].from + 4 && edge_number <= reset_windows[i].to + 3)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit near_reset(int edge_number);
+    foreach (reset_windows[i])
+      if (edge_number >= reset_windows[i].from && edge_number <= reset_windows[i].to + 5)
+        return 1;
+    return 0;
+  endfunction
+
+  // Picture configurations
+  function automatic picture_config_t empty_config(int pic, int width, int height);
+    picture_config_t c;
+    c.pic = pic;
+    c.width = width;
+    c.height = height;
+    c.cb_qp_offset = 0;
+    c.cr_qp_offset = 0;
+    c.tiles = 1;
+    c.across_tiles = 1;
+    for (int r = 0; r < 4; r++)
+      c.region[r] = '{valid: 0, owner: 0, x0: 0, y0: 0, x1: 0, y1: 0};
+    return c;
+  endfunction
+
+  function automatic void set_region(inout picture_config_t c, input int index, input int owner,
+                                     input int x0, input int y0, input int x1, input int y1);
+    c.region[index] = '{valid: 1, owner: owner, x0: x0, y0: y0, x1: x1, y1: y1};
+  endfunction
+
+  function automatic picture_config_t grid_2x2(int pic, int width, int height, int xb, int yb);
+    picture_config_t c = empty_config(pic, width, height);
+    set_region(c, 0, 0, 0, 0, xb, yb);
+    set_region(c, 1, 1, xb, 0, width, yb);
+    set_region(c, 2, 2, 0, yb, xb, height);
+    set_region(c, 3, 3, xb, yb, width, height);
+    return c;
+  endfunction
+
+  function automatic picture_config_t grid_4x1(int pic, int width, int height);
+    picture_config_t c = empty_config(pic, width, height);
+    int step = (width / 4) / 16 * 16;
+    for (int r = 0; r < 4; r++)
+      set_region(c, r, r, r * step, 0, (r == 3) ? width : (r + 1) * step, height);
+    return c;
+  endfunction
+
+  function automatic picture_config_t slices_1x4(int pic, int width, int height);
+    picture_config_t c = empty_config(pic, width, height);
+    int step = (height / 4) / 16 * 16;
+    c.tiles = 0;
+    for (int r = 0; r < 4; r++)
+      set_region(c, r, r, 0, r * step, width, (r == 3) ? height : (r + 1) * step);
+    return c;
+  endfunction
+
+  // Six tiles in four regions: a full-height column and a wide tile above or below two narrow ones
+  function automatic picture_config_t tiles_3x2(int pic, int width, int height, bit wide_below);
+    picture_config_t c = empty_config(pic, width, height);
+    int c1 = width / 3 / 16 * 16;
+    int c2 = 2 * c1;
+    int r1 = height / 2 / 16 * 16;
+    set_region(c, 0, 0, 0, 0, c1, height);
+    if (wide_below) begin
+      set_region(c, 1, 1, c1, r1, width, height);
+      set_region(c, 2, 2, c1, 0, c2, r1);
+      set_region(c, 3, 3, c2, 0, width, r1);
+    end else begin
+      set_region(c, 1, 1, c1, 0, width, r1);
+      set_region(c, 2, 2, c1, r1, c2, height);
+      set_region(c, 3, 3, c2, r1, width, height);
+    end
+    return c;
+  endfunction
+
+  // Register a picture that the bench expects to complete, or to be refused
+  function automatic int add_picture(picture_config_t c, source_profile_t profile, int state);
+    picture_model m = new(c, profile);
+    int previous = pic_lookup[c.pic % 16];
+    if (previous >= 0 && (picture_state[previous] == PICTURE_ACTIVE || picture_state[previous] == PICTURE_REFUSED))
+      stop_now($sformatf("bench reuses picture number %0d while it is open", c.pic));
+    pictures.push_back(m);
+    picture_state.push_back(state);
+    picture_done_cycle.push_back(-1);
+    picture_config_cycle.push_back(-1);
+    picture_copies.push_back(0);
+    picture_generation.push_back(generation);
+    picture_entry_cycle.push_back(-1);
+    picture_exit_cycle.push_back(-1);
+    picture_refused.push_back(state == PICTURE_REFUSED);
+    picture_port_beats.push_back('{0, 0, 0, 0});
+    pic_lookup[c.pic % 16] = pictures.size() - 1;
+    return pictures.size() - 1;
+  endfunction
+
+  function automatic void expect_error(int code, int pic, int port);
+    expected_errors.push_back('{code: code, pic: pic, port: port});
+  endfunction
+
+  // Beats of a core
+  function automatic void push_beat(int port, logic [127:0] data, logic [1:0] kind, int not_before,
+                                    int picture, int segment, bit side, bit last);
+    beat_t b;
+    b.data = data;
+    b.kind = kind;
+    b.not_before = not_before;
+    b.picture = picture;
+    b.segment = segment;
+    b.side = side;
+    b.last = last;
+    port_queue[port].push_back(b);
+  endfunction
+
+  function automatic void queue_config(int port, int picture, int not_before);
+    for (int beat = 0; beat < 2; beat++)
+      push_beat(port, config_beat(pictures[picture].cfg, beat), 2'd0, not_before, picture, -1, 0, 0);
+  endfunction
+
+  function automatic void queue_side(int port, int picture, int segment, bit side, int not_before);
+    logic [255:0] strip = pictures[picture].side_strip(segment, side);
+    push_beat(port, pack_record(pictures[picture].side_record(segment, side)), 2'd1, not_before,
+              picture, segment, side, 0);
+    push_beat(port, strip[127:0], 2'd2, not_before, picture, segment, side, 0);
+    push_beat(port, strip[255:128], 2'd2, not_before, picture, segment, side, 1);
+  endfunction
+
+  // Order the sides of one core: every span in order, spans interleaved as asked
+  function automatic void plan_core(picture_model m, int core, int order);
+    int span_list [$];
+    bit side_list [$];
+    int next [$];
+    int chosen;
+    int remaining;
+    bit blocked;
+
+    planned_segments.delete();
+    planned_sides.delete();
+
+    // Collect the spans of this core by direction, each group from top or left
+    for (int group = 0; group < 2; group++) begin
+      int dir = (order == ORDER_HORIZONTAL_FIRST) ? 1 - group : group;
+      for (int pos = 0; pos < 4096; pos += 8)
+        foreach (m.spans[s])
+          if (int'(m.spans[s].dir) == dir && m.spans[s].pos == pos) begin
+            if (m.spans[s].p_owner == core) begin
+              span_list.push_back(s);
+              side_list.push_back(0);
+            end
+            if (m.spans[s].q_owner == core) begin
+              span_list.push_back(s);
+              side_list.push_back(1);
+            end
+          end
+    end
+    foreach (span_list[i])
+      next.push_back(0);
+
+    remaining = 0;
+    foreach (span_list[i])
+      remaining += m.spans[span_list[i]].segment_count;
+    chosen = 0;
+    while (remaining > 0) begin
+      if (order == ORDER_INTERLEAVE) begin
+        while (next[chosen] >= m.spans[span_list[chosen]].segment_count)
+          chosen = (chosen + 1) % span_list.size();
+      end else if (order == ORDER_RANDOM) begin
+        // Take a horizontal span only once the spans above it on this core have passed its column
+        do begin
+          chosen = random_range(0, span_list.size() - 1);
+          blocked = next[chosen] >= m.spans[span_list[chosen]].segment_count;
+          if (!blocked && m.spans[span_list[chosen]].dir == 1)
+            foreach (span_list[j])
+              if (m.spans[span_list[j]].dir == 1 && m.spans[span_list[j]].pos < m.spans[span_list[chosen]].pos
+                  && next[j] < m.spans[span_list[j]].segment_count
+                  && m.spans[span_list[j]].start + 4 * next[j]
+                     <= m.spans[span_list[chosen]].start + 4 * next[chosen])
+                blocked = 1;
+        end while (blocked);
+      end else begin
+        while (next[chosen] >= m.spans[span_list[chosen]].segment_count)
+          chosen++;
+      end
+      planned_segments.push_back(m.spans[span_list[chosen]].first_segment + next[chosen]);
+      planned_sides.push_back(side_list[chosen]);
+      next[chosen]++;
+      remaining--;
+      if (order == ORDER_INTERLEAVE)
+        chosen = (chosen + 1) % span_list.size();
+    end
+  endfunction
+
+  function automatic void queue_core(int picture, int core, int order, int not_before);
+    queue_config(core, picture, not_before);
+    plan_core(pictures[picture], core, order);
+    foreach (planned_segments[i])
+      queue_side(core, picture, planned_segments[i], planned_sides[i], not_before);
+  endfunction
+
+  function automatic void queue_picture(int picture, int order, int not_before);
+    for (int core = 0; core < 4; core++)
+      if (pictures[picture].owns_region(core))
+        queue_core(picture, core, order, not_before);
+  endfunction
+
+  // Edge process: observe, then drive
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle >= 4) begin
+      check_closed_ports();
+      observe_ingress();
+      observe_write_back();
+      observe_events();
+    end
+    drive_ingress();
+    drive_ready();
+    rst_n <= !reset_driven(cycle);
+    if (cycle % 2000 == 0 && work_pending())
+      $display("cycle %0d: %0d beats written; %s", cycle, beats_accepted, progress_text());
+    if (cycle > watchdog_cycle)
+      stop_now($sformatf("watchdog at cycle %0d: %s", cycle, progress_text()));
+    if (cycle - last_activity > QUIET_LIMIT && work_pending())
+      stop_now($sformatf("no progress for %0d cycles: %s", QUIET_LIMIT, progress_text()));
+  end
+
+  function automatic void check_closed_ports();
+    if (!ports_closed(cycle))
+      return;
+    for (int n = 0; n < 4; n++)
+      if (in_ready[n] !== 1'b0)
+        error($sformatf("in%0d_ready high in reset", n));
+    if (wb_valid !== 1'b0)
+      error("wb_valid high in reset");
+    if (done_valid !== 1'b0)
+      error("done_valid high in reset");
+  endfunction
+
+  function automatic void observe_ingress();
+    beat_t b;
+    for (int n = 0; n < 4; n++)
+      if (in_valid[n] === 1'b1 && in_ready[n] === 1'b1) begin
+        if (port_queue[n].size() == 0)
+          stop_now($sformatf("port %0d accepted a beat that was not offered", n));
+        b = port_queue[n].pop_front();
+        last_activity = cycle;
+        if (first_accept[n] < 0)
+          first_accept[n] = cycle;
+        if (first_side_cycle < 0 && b.kind == 2'd1)
+          first_side_cycle = cycle;
+        if (b.picture >= 0) begin
+          picture_port_beats[b.picture][n]++;
+          if (picture_port_beats[b.picture][n] == 3 && picture_entry_cycle[b.picture] < 0)
+            picture_entry_cycle[b.picture] = cycle;
+        end
+        if (b.kind == 2'd0 && b.picture >= 0) begin
+          picture_config_cycle[b.picture] = cycle;
+          if (b.data[0])
+            picture_copies[b.picture]++;
+        end
+        // Allow one side in the assembler and the two beats that a registered ready lets into the skid buffer
+        if (b.kind != 2'd0 && b.picture >= 0 && picture_state[b.picture] == PICTURE_ACTIVE
+            && picture_copies[b.picture] < pictures[b.picture].region_count()) begin
+          early_beats[n]++;
+          if (early_beats[n] > 5)
+            error($sformatf("port %0d took %0d beats of picture %0d before every copy of its configuration", n,
+                            early_beats[n], pictures[b.picture].cfg.pic));
+        end else begin
+          early_beats[n] = 0;
+        end
+        if (b.last && b.picture >= 0 && picture_state[b.picture] != PICTURE_DEAD)
+          pictures[b.picture].segments[b.segment].side_cycle[b.side] = cycle;
+      end
+  endfunction
+
+  function automatic void drive_ingress();
+    for (int n = 0; n < 4; n++) begin
+      if (in_valid[n] === 1'b1 && in_ready[n] !== 1'b1)
+        continue;
+      if (port_queue[n].size() > 0 && port_queue[n][0].not_before <= cycle + 1
+          && !(idle_per_100[n] > 0 && random_range(0, 99) < idle_per_100[n])) begin
+        in_valid[n] <= 1'b1;
+        in_data[n] <= port_queue[n][0].data;
+        in_kind[n] <= port_queue[n][0].kind;
+      end else begin
+        in_valid[n] <= 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    case (ready_mode)
+      READY_RANDOM: begin
+        if (burst_left > 0) begin
+          burst_left--;
+          wb_ready <= 1'b0;
+        end else if (random_range(0, 199) == 0) begin
+          burst_left = random_range(4, 40);
+          wb_ready <= 1'b0;
+        end else begin
+          wb_ready <= random_range(0, 99) >= drop_per_100;
+        end
+      end
+      READY_HOLD_LAST: begin
+        // Look at each beat first, and hold a span's last beat for a long time
+        if (hold_left > 0) begin
+          hold_left--;
+          wb_ready <= hold_left == 0;
+        end else if (wb_ready === 1'b1) begin
+          wb_ready <= 1'b0;
+        end else if (wb_valid === 1'b1) begin
+          if (!held_this_beat && beat_ends_span()) begin
+            held_this_beat = 1;
+            hold_left = 150;
+            wb_ready <= 1'b0;
+          end else begin
+            wb_ready <= 1'b1;
+          end
+        end
+      end
+      default: wb_ready <= 1'b1;
+    endcase
+  endfunction
+
+  function automatic string progress_text();
+    int pending_units = 0;
+    int open_pictures = 0;
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_ACTIVE) begin
+        open_pictures++;
+        foreach (pictures[p].units[u])
+          if (pictures[p].units[u].done_cycle < 0)
+            pending_units++;
+      end
+    return $sformatf("queues %0d %0d %0d %0d beats, %0d pictures open, %0d write-back units pending, %0d errors awaited",
+                     port_queue[0].size(), port_queue[1].size(), port_queue[2].size(), port_queue[3].size(),
+                     open_pictures, pending_units, expected_errors.size());
+  endfunction
+
+  function automatic bit work_pending();
+    foreach (port_queue[n])
+      if (port_queue[n].size() > 0)
+        return 1;
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_ACTIVE || picture_state[p] == PICTURE_REFUSED)
+        return 1;
+    return expected_errors.size() > 0;
+  endfunction
+
+  // Write-back checks
+  function automatic int beat_picture();
+    int p = pic_lookup[wb_pic];
+    if (p < 0 || picture_state[p] != PICTURE_ACTIVE) begin
+      error($sformatf("write-back beat for picture %0d, which is not open (kind %0d at %0d, %0d)",
+                      wb_pic, wb_kind, wb_x, wb_y));
+      return -1;
+    end
+    return p;
+  endfunction
+
+  function automatic void write_sample(int p, int component, int x, int y, int value, string where);
+    picture_model m = pictures[p];
+    int key = sample_key(component, x, y);
+    if (!m.expected.exists(key)) begin
+      error($sformatf("%s writes component %0d at (%0d, %0d), which no beat should carry", where, component, x, y));
+      return;
+    end
+    if (m.written.exists(key)) begin
+      error($sformatf("%s writes component %0d at (%0d, %0d) a second time", where, component, x, y));
+      return;
+    end
+    m.written[key] = 1;
+    if (m.expected[key] != value)
+      error($sformatf("%s: component %0d at (%0d, %0d) is %0d, expected %0d", where, component, x, y, value,
+                      m.expected[key]));
+  endfunction
+
+  function automatic void unit_written(int p, int u);
+    pictures[p].units[u].done_cycle = cycle;
+  endfunction
+
+  function automatic int find_unit(int p, int kind, int x, int y);
+    int key = unit_key(kind, x, y);
+    if (!pictures[p].unit_index.exists(key))
+      return -1;
+    return pictures[p].unit_index[key];
+  endfunction
+
+  function automatic void observe_write_back();
+    logic [286:0] beat = {wb_data, wb_kind, wb_x, wb_y, wb_beat, wb_mask, wb_pic};
+    if (previous_wait && !near_reset(cycle)) begin
+      if (wb_valid !== 1'b1)
+        error("wb_valid fell before the beat was accepted");
+      else if (beat !== previous_beat)
+        error("write-back beat changed before it was accepted");
+    end
+    previous_wait = wb_valid === 1'b1 && wb_ready !== 1'b1;
+    previous_beat = beat;
+    if (wb_valid === 1'b1 && wb_ready === 1'b1) begin
+      beats_accepted++;
+      last_activity = cycle;
+      last_output = cycle;
+      held_this_beat = 0;
+      take_beat();
+    end
+  endfunction
+
+  function automatic void take_beat();
+    int p;
+    int u;
+    int quadrant;
+    int xb;
+    int yc;
+    int xs;
+    int yb;
+    int span;
+    int luma_unit;
+    string where;
+
+    if (wb_data[255:240] !== 16'h0)
+      error("write-back bits 255 to 240 are not zero");
+    p = beat_picture();
+    if (p < 0)
+      return;
+    case (wb_kind)
+      2'd0: begin
+        xb = 4 * wb_x;
+        yc = 4 * wb_y;
+        quadrant = int'(wb_beat);
+        where = $sformatf("region (%0d, %0d) quadrant %0d of picture %0d", xb, yc, quadrant, wb_pic);
+        u = find_unit(p, UNIT_REGION, xb, yc);
+        if (u < 0) begin
+          error($sformatf("%s: no such region", where));
+          return;
+        end
+        if (wb_mask != 3'd0)
+          error($sformatf("%s: wb_mask is %0d", where, wb_mask));
+        if (open_unit >= 0 && (open_picture != p || open_unit != u))
+          error($sformatf("%s leaves between the quadrants of another region", where));
+        if (!pictures[p].units[u].quadrants[quadrant]) begin
+          error($sformatf("%s: quadrant not expected", where));
+          return;
+        end
+        if (pictures[p].units[u].seen[quadrant]) begin
+          error($sformatf("%s: quadrant sent twice", where));
+          return;
+        end
+        if ((pictures[p].units[u].seen >> quadrant) != 0)
+          error($sformatf("%s: quadrant out of order", where));
+        pictures[p].units[u].seen[quadrant] = 1'b1;
+        for (int r = 0; r < 4; r++)
+          for (int c = 0; c < 4; c++)
+            write_sample(p, COMPONENT_LUMA, xb - 4 + 4 * (quadrant / 2) + c, yc - 4 + 4 * (quadrant % 2) + r,
+                         int'(wb_data[10 * (4 * r + c) +: 10]), where);
+        for (int component = 0; component < 2; component++)
+          for (int r = 0; r < 2; r++)
+            for (int c = 0; c < 2; c++)
+              write_sample(p, COMPONENT_CB + component, xb / 2 - 2 + 2 * (quadrant / 2) + c,
+                           yc / 2 - 2 + 2 * (quadrant % 2) + r,
+                           int'(wb_data[10 * (16 + 4 * component + 2 * r + c) +: 10]), where);
+        if (pictures[p].units[u].seen == pictures[p].units[u].quadrants) begin
+          unit_written(p, u);
+          open_unit = -1;
+        end else begin
+          open_picture = p;
+          open_unit = u;
+        end
+      end
+      2'd1: begin
+        xs = 4 * wb_x;
+        yb = 4 * wb_y;
+        where = $sformatf("luma beat (%0d, %0d) of picture %0d", xs, yb, wb_pic);
+        if (wb_beat != 2'd0 || wb_mask != 3'd0)
+          error($sformatf("%s: wb_beat %0d, wb_mask %0d", where, wb_beat, wb_mask));
+        u = find_unit(p, UNIT_LUMA, xs, yb);
+        if (u < 0) begin
+          error($sformatf("%s: no such horizontal segment outside a crossing", where));
+          return;
+        end
+        if (pictures[p].units[u].done_cycle >= 0) begin
+          error($sformatf("%s: sent twice", where));
+          return;
+        end
+        for (int r = 0; r < 6; r++)
+          for (int c = 0; c < 4; c++)
+            write_sample(p, COMPONENT_LUMA, xs + c, yb - 3 + r, int'(wb_data[10 * (4 * r + c) +: 10]), where);
+        unit_written(p, u);
+      end
+      2'd2: begin
+        yb = 4 * wb_y;
+        where = $sformatf("chroma beat (%0d, %0d) mask %0d of picture %0d", 4 * wb_x, yb, wb_mask, wb_pic);
+        if (wb_beat != 2'd0)
+          error($sformatf("%s: wb_beat %0d", where, wb_beat));
+        if (wb_mask != 3'b001 && wb_mask != 3'b011 && wb_mask != 3'b111)
+          error($sformatf("%s: slots are not consecutive from slot 0", where));
+        span = -1;
+        for (int t = 0; t < 3; t++) begin
+          if (!wb_mask[t])
+            continue;
+          xs = 4 * (int'(wb_x) + t);
+          u = find_unit(p, UNIT_CHROMA, xs, yb);
+          luma_unit = find_unit(p, UNIT_LUMA, xs, yb);
+          if (u < 0) begin
+            error($sformatf("%s: slot %0d is no horizontal segment outside a crossing", where, t));
+            continue;
+          end
+          if (span < 0)
+            span = pictures[p].units[u].spans[0];
+          else if (pictures[p].units[u].spans[0] != span)
+            error($sformatf("%s: slot %0d is in another span", where, t));
+          if (pictures[p].units[u].done_cycle >= 0) begin
+            error($sformatf("%s: slot %0d sent twice", where, t));
+            continue;
+          end
+          if (pictures[p].units[luma_unit].done_cycle < 0)
+            error($sformatf("%s: slot %0d leaves before its luma beat", where, t));
+          for (int component = 0; component < 2; component++)
+            for (int r = 0; r < 2; r++)
+              for (int c = 0; c < 2; c++)
+                write_sample(p, COMPONENT_CB + component, xs / 2 + c, yb / 2 - 1 + r,
+                             int'(wb_data[10 * (8 * t + 4 * component + 2 * r + c) +: 10]), where);
+          unit_written(p, u);
+        end
+      end
+      default: error($sformatf("write-back beat of kind 3 at (%0d, %0d)", wb_x, wb_y));
+    endcase
+  endfunction
+
+  // Does the waiting beat carry the last samples of a span?
+  function automatic bit beat_ends_span();
+    int p = pic_lookup[wb_pic];
+    int u;
+    int finished [$];
+    if (p < 0 || picture_state[p] != PICTURE_ACTIVE)
+      return 0;
+    if (wb_kind == 2'd0) begin
+      u = find_unit(p, UNIT_REGION, 4 * wb_x, 4 * wb_y);
+      if (u >= 0 && (pictures[p].units[u].seen | (1 << wb_beat)) == pictures[p].units[u].quadrants)
+        finished.push_back(u);
+    end else if (wb_kind == 2'd1) begin
+      finished.push_back(find_unit(p, UNIT_LUMA, 4 * wb_x, 4 * wb_y));
+    end else begin
+      for (int t = 0; t < 3; t++)
+        if (wb_mask[t])
+          finished.push_back(find_unit(p, UNIT_CHROMA, 4 * (int'(wb_x) + t), 4 * wb_y));
+    end
+    foreach (finished[f]) begin
+      if (finished[f] < 0)
+        continue;
+      foreach (pictures[p].units[finished[f]].spans[s]) begin
+        int span = pictures[p].units[finished[f]].spans[s];
+        int open = 0;
+        foreach (pictures[p].spans[span].units[i])
+          if (pictures[p].units[pictures[p].spans[span].units[i]].done_cycle < 0)
+            open++;
+        if (open == 1)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Event checks
+  function automatic void observe_events();
+    int p;
+    int found;
+    string what;
+    if (done_valid !== 1'b1)
+      return;
+    last_activity = cycle;
+    last_output = cycle;
+    what = $sformatf("event kind %0d code %0d picture %0d at (%0d, %0d)", done_kind, done_code, done_pic, done_x,
+                     done_y);
+    if (done_kind == 2'd3) begin
+      found = -1;
+      foreach (expected_errors[i])
+        if (found < 0 && expected_errors[i].code == int'(done_code)
+            && (expected_errors[i].pic < 0 || expected_errors[i].pic == int'(done_pic))
+            && (expected_errors[i].port < 0 || expected_errors[i].port == int'(done_x)))
+          found = i;
+      if (found < 0) begin
+        error($sformatf("unexpected %s", what));
+        return;
+      end
+      $display("cycle %0d: error event code %0d, picture %0d, port field %0d, as expected", cycle, done_code,
+               done_pic, done_x);
+      expected_errors.delete(found);
+      if (done_code >= 2 && done_code <= 4 && pic_lookup[done_pic] >= 0
+          && picture_state[pic_lookup[done_pic]] == PICTURE_REFUSED) begin
+        picture_state[pic_lookup[done_pic]] = PICTURE_DONE;
+        picture_exit_cycle[pic_lookup[done_pic]] = cycle;
+      end
+      return;
+    end
+    if (done_code != 4'd0)
+      error($sformatf("%s: code must be 0", what));
+    p = pic_lookup[done_pic];
+    if (p < 0 || picture_state[p] != PICTURE_ACTIVE) begin
+      error($sformatf("%s for a picture that is not open", what));
+      return;
+    end
+    if (done_kind == 2'd2) begin
+      if (done_x != 0 || done_y != 0)
+        error($sformatf("%s: picture done carries a position", what));
+      foreach (pictures[p].spans[s])
+        if (pictures[p].spans[s].done_cycle < 0)
+          error($sformatf("%s before span %0d (dir %0d at %0d) is done", what, s, pictures[p].spans[s].dir,
+                          pictures[p].spans[s].pos));
+      foreach (pictures[p].units[u])
+        if (pictures[p].units[u].done_cycle < 0 || pictures[p].units[u].done_cycle >= cycle)
+          error($sformatf("%s before its beats were accepted", what));
+      if (pictures[p].region_count() == 1 && cycle - picture_config_cycle[p] > 32)
+        error($sformatf("%s: one region, but done %0d cycles after its configuration", what,
+                        cycle - picture_config_cycle[p]));
+      picture_state[p] = PICTURE_DONE;
+      picture_done_cycle[p] = cycle;
+      picture_exit_cycle[p] = cycle;
+      $display("cycle %0d: picture %0d done, %0d samples written, %0d of them changed by the filters", cycle,
+               done_pic, pictures[p].written.size(), pictures[p].filtered_count());
+      return;
+    end
+    found = -1;
+    foreach (pictures[p].spans[s]) begin
+      span_info span = pictures[p].spans[s];
+      if (span.dir == done_kind[0]
+          && ((span.dir == 0 && span.pos == 4 * done_x && span.start == 4 * done_y)
+              || (span.dir == 1 && span.start == 4 * done_x && span.pos == 4 * done_y)))
+        found = s;
+    end
+    if (found < 0) begin
+      error($sformatf("%s: no such span", what));
+      return;
+    end
+    if (pictures[p].spans[found].done_cycle >= 0) begin
+      error($sformatf("%s: span reported twice", what));
+      return;
+    end
+    foreach (pictures[p].spans[found].units[i]) begin
+      int u = pictures[p].spans[found].units[i];
+      if (pictures[p].units[u].done_cycle < 0 || pictures[p].units[u].done_cycle >= cycle) begin
+        error($sformatf("%s before its write-back unit (kind %0d at %0d, %0d) was accepted (accepted in cycle %0d)",
+                        what, pictures[p].units[u].kind, pictures[p].units[u].x, pictures[p].units[u].y,
+                        pictures[p].units[u].done_cycle));
+        break;
+      end
+    end
+    pictures[p].spans[found].done_cycle = cycle;
+  endfunction
+
+  // Flow of a test
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit queues_empty();
+    foreach (port_queue[n])
+      if (port_queue[n].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int quiet);
+    while (!queues_empty() || cycle - last_output < quiet)
+      @(posedge clk);
+  endtask
+
+  function automatic bit all_finished();
+    if (!queues_empty() || expected_errors.size() > 0)
+      return 0;
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_ACTIVE || picture_state[p] == PICTURE_REFUSED)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_finished(int limit);
+    watchdog_cycle = cycle + limit;
+    while (!all_finished())
+      @(posedge clk);
+    wait_cycles(60);
+  endtask
+
+  function automatic void check_complete();
+    check_picture_window();
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_DONE && picture_done_cycle[p] >= 0) begin
+        if (pictures[p].written.size() != pictures[p].expected.size())
+          error($sformatf("picture %0d: %0d of %0d samples written", pictures[p].cfg.pic, pictures[p].written.size(),
+                          pictures[p].expected.size()));
+      end
+  endfunction
+
+  // Hold rst_n low for a number of cycles; every open picture is lost
+  int reset_end_cycle = 0;
+
+  task automatic reset_begin(int length);
+    int from = cycle + 1;
+    reset_windows.push_back('{from: from, to: from + length});
+    reset_end_cycle = from + length + 4;
+    $display("cycle %0d: reset for %0d cycles", cycle, length);
+    generation++;
+
+    // Beats and events may still leave until the ports close
+    while (cycle < from + 4)
+      @(posedge clk);
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_ACTIVE || picture_state[p] == PICTURE_REFUSED)
+        picture_state[p] = PICTURE_DEAD;
+    expected_errors.delete();
+    open_unit = -1;
+  endtask
+
+  task automatic reset_end();
+    while (cycle < reset_end_cycle)
+      @(posedge clk);
+    last_activity = cycle;
+  endtask
+
+  // Figures
+  task automatic report_throughput(int p);
+    int finish [$];
+    int count;
+    int low;
+    int high;
+    int window;
+    picture_model m = pictures[p];
+    foreach (m.segments[g])
+      finish.push_back(m.segment_done_cycle(g));
+    finish.sort();
+    count = finish.size();
+
+    // Steady window: from the 10th to the 90th percentile of segment completion
+    low = finish[count / 10];
+    high = finish[count * 9 / 10];
+    window = count * 9 / 10 - count / 10;
+    $display("steady window: cycles %0d to %0d, %0d segments", low, high, window);
+    $display("FIGURE segments_per_kcycle %0d", (window * 1000 + (high - low) / 2) / (high - low));
+    $display("FIGURE picture_segments_per_kcycle %0d",
+             (count * 1000 + (finish[count - 1] - first_side_cycle) / 2) / (finish[count - 1] - first_side_cycle));
+    $display("FIGURE cycles %0d", finish[count - 1] - first_side_cycle);
+    $display("FIGURE window_start_ns %0d", int'(low * period_ns));
+    $display("FIGURE window_end_ns %0d", int'(high * period_ns));
+  endtask
+
+  // Worst latency by kind of write-back unit: 0 region inside a span, 1 region at a picture edge,
+  // 2 crossing region, 3 horizontal segment
+  function automatic int latency_kind(int p, int g);
+    int u = pictures[p].segments[g].units[0];
+    if (pictures[p].units[u].kind != UNIT_REGION)
+      return 3;
+    if (pictures[p].units[u].quadrants != 'b1111)
+      return 1;
+    foreach (pictures[p].units[u].depends[i])
+      if (pictures[p].segments[pictures[p].units[u].depends[i]].dir == 1)
+        return 2;
+    if (pictures[p].segments[pictures[p].units[u].depends[0]].span
+        != pictures[p].segments[pictures[p].units[u].depends[pictures[p].units[u].depends.size() - 1]].span)
+      return 2;
+    return 0;
+  endfunction
+
+  task automatic report_latency();
+    int worst [4] = '{-1, -1, -1, -1};
+    int worst_literal [4] = '{-1, -1, -1, -1};
+    int overall = -1;
+    int overall_literal = -1;
+    int value;
+    int kind;
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_DONE)
+        foreach (pictures[p].segments[g]) begin
+          kind = latency_kind(p, g);
+          value = pictures[p].segment_latency(g, 0);
+          if (value > worst[kind])
+            worst[kind] = value;
+          value = pictures[p].segment_latency(g, 1);
+          if (value > worst_literal[kind])
+            worst_literal[kind] = value;
+        end
+    foreach (worst[k]) begin
+      if (worst[k] > overall)
+        overall = worst[k];
+      if (worst_literal[k] > overall_literal)
+        overall_literal = worst_literal[k];
+    end
+    $display("latency by unit, cycles: region %0d, picture-edge region %0d, crossing region %0d, horizontal %0d",
+             worst[0], worst[1], worst[2], worst[3]);
+    $display("FIGURE latency_max_cycles %0d", overall);
+    $display("latency from each segment's own second side: at most %0d cycles (region %0d, edge %0d, crossing %0d, horizontal %0d)",
+             overall_literal, worst_literal[0], worst_literal[1], worst_literal[2], worst_literal[3]);
+  endtask
+
+  // Runs
+  localparam int TIMING_SAME_CYCLE = 0;
+  localparam int TIMING_BACK_TO_BACK = 1;
+  localparam int TIMING_STAGGERED = 2;
+  localparam int TIMING_Q_FIRST = 3;
+
+  // Sustained workload on a 4K picture with all four streams busy
+  task automatic test_workload();
+    int p = add_picture(grid_2x2(1, 3840, 2160, 1920, 1088), default_profile(seed), PICTURE_ACTIVE);
+    $display("workload: 3840x2160 in a 2x2 grid, %0d segments, cores interleave their spans",
+             pictures[p].segments.size());
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(40000);
+    report_throughput(p);
+  endtask
+
+  // Send the sides of some segments uncontended, with the second sides timed as asked
+  task automatic send_group(int p, int group [$], int timing);
+    int start = cycle + 4;
+    int count [4] = '{0, 0, 0, 0};
+    int longest = 0;
+    int offset;
+    bit first_side = (timing == TIMING_Q_FIRST);
+    span_info span;
+
+    foreach (group[i]) begin
+      span = pictures[p].spans[pictures[p].segments[group[i]].span];
+      count[first_side ? span.q_owner : span.p_owner]++;
+    end
+    foreach (count[n])
+      if (count[n] > longest)
+        longest = count[n];
+    case (timing)
+      TIMING_SAME_CYCLE: offset = 0;
+      TIMING_STAGGERED: offset = 1;
+      default: offset = 3 * longest;
+    endcase
+    foreach (group[i]) begin
+      span = pictures[p].spans[pictures[p].segments[group[i]].span];
+      queue_side(first_side ? span.q_owner : span.p_owner, p, group[i], first_side, start);
+    end
+    foreach (group[i]) begin
+      span = pictures[p].spans[pictures[p].segments[group[i]].span];
+      queue_side(first_side ? span.p_owner : span.q_owner, p, group[i], !first_side, start + offset);
+    end
+    wait_quiet(40);
+  endtask
+
+  // Walk the write-back units of a picture, sending the sides that each still needs
+  task automatic send_by_unit(int p);
+    bit sent [$];
+    int next_of_span [$];
+    int group [$];
+    int groups = 0;
+    bit feasible;
+    bit progress;
+    picture_model m = pictures[p];
+
+    foreach (m.segments[g])
+      sent.push_back(0);
+    foreach (m.spans[s])
+      next_of_span.push_back(m.spans[s].first_segment);
+    for (int core = 0; core < 4; core++)
+      if (m.owns_region(core))
+        queue_config(core, p, 0);
+    wait_quiet(20);
+
+    do begin
+      progress = 0;
+      foreach (m.units[u]) begin
+        group.delete();
+        foreach (m.units[u].depends[i])
+          if (!sent[m.units[u].depends[i]])
+            group.push_back(m.units[u].depends[i]);
+        if (group.size() == 0)
+          continue;
+
+        // Keep every span in order on its cores
+        group.sort();
+        feasible = 1;
+        foreach (m.spans[s]) begin
+          int expected_next = next_of_span[s];
+          foreach (group[i])
+            if (m.segments[group[i]].span == s) begin
+              if (group[i] != expected_next)
+                feasible = 0;
+              expected_next++;
+            end
+        end
+        if (!feasible)
+          continue;
+        foreach (group[i]) begin
+          sent[group[i]] = 1;
+          next_of_span[m.segments[group[i]].span]++;
+        end
+        send_group(p, group, groups % 4);
+        groups++;
+        progress = 1;
+        break;
+      end
+    end while (progress);
+    foreach (sent[g])
+      if (!sent[g])
+        stop_now("latency run could not order the sides of its picture");
+    $display("latency: picture %0d sent in %0d uncontended groups", m.cfg.pic, groups);
+  endtask
+
+  task automatic test_latency();
+    int p;
+    $display("latency: single segments, same-cycle, back-to-back, staggered and reversed sides");
+    p = add_picture(grid_2x2(1, 128, 64, 64, 32), default_profile(seed), PICTURE_ACTIVE);
+    send_by_unit(p);
+    p = add_picture(slices_1x4(2, 64, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    send_by_unit(p);
+    wait_finished(20000);
+    report_latency();
+  endtask
+
+  // Random drops of wb_ready, single cycles and bursts
+  task automatic test_ready_drops();
+    int p;
+    ready_mode = READY_RANDOM;
+    drop_per_100 = 25;
+    $display("wb_ready drops: 25%% single cycles and bursts of 4 to 40 cycles");
+    p = add_picture(grid_2x2(1, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+    p = add_picture(grid_4x1(2, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(60000);
+  endtask
+
+  // Two pictures in flight, cores at different speeds
+  task automatic test_two_pictures();
+    int p;
+    idle_per_100 = '{0, 30, 60, 15};
+    $display("two pictures: 4x1 and 2x2 at 1920x1080, cores idle 0, 30, 60 and 15%% of cycles");
+    p = add_picture(grid_4x1(1, 1920, 1080), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    p = add_picture(grid_2x2(2, 1920, 1080, 960, 544), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+    wait_finished(60000);
+  endtask
+
+  // Sides of a picture that the stitcher discards
+  function automatic void queue_discarded(int port, picture_model m, int count);
+    logic [255:0] strip;
+    for (int i = 0; i < count && i < m.segments.size(); i++) begin
+      strip = m.side_strip(i, 0);
+      push_beat(port, pack_record(m.side_record(i, 0)), 2'd1, 0, -1, -1, 0, 0);
+      push_beat(port, strip[127:0], 2'd2, 0, -1, -1, 0, 0);
+      push_beat(port, strip[255:128], 2'd2, 0, -1, -1, 0, 0);
+    end
+  endfunction
+
+  function automatic void queue_refused(picture_config_t c, int code);
+    picture_config_t stand_in_config = grid_2x2(c.pic, 128, 64, 64, 32);
+    picture_model stand_in = new(stand_in_config, default_profile(seed));
+    int p = add_picture(c, default_profile(seed), PICTURE_REFUSED);
+    expect_error(code, c.pic, -1);
+    for (int core = 0; core < 4; core++)
+      if (pictures[p].owns_region(core)) begin
+        queue_config(core, p, 0);
+        queue_discarded(core, stand_in, 3);
+      end
+  endfunction
+
+  task automatic test_refused();
+    picture_config_t c;
+    picture_model stand_in;
+    int p;
+    beat_t b;
+    logic [127:0] record;
+    int base [4];
+
+    $display("refused configurations, each followed by a good picture");
+
+    // Overlapping regions
+    c = empty_config(1, 128, 64);
+    set_region(c, 0, 0, 0, 0, 128, 48);
+    set_region(c, 1, 1, 0, 32, 128, 64);
+    queue_refused(c, 3);
+    p = add_picture(grid_2x2(2, 128, 64, 64, 32), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, FIRST_PICTURE_DELAY);
+
+    // A core with two regions
+    c = empty_config(3, 128, 64);
+    set_region(c, 0, 0, 0, 0, 32, 64);
+    set_region(c, 1, 1, 32, 0, 96, 64);
+    set_region(c, 2, 0, 96, 0, 128, 64);
+    queue_refused(c, 3);
+    p = add_picture(grid_4x1(4, 256, 64), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
+    // A boundary off the 16-sample grid
+    c = empty_config(5, 128, 64);
+    set_region(c, 0, 0, 0, 0, 40, 64);
+    set_region(c, 1, 1, 40, 0, 128, 64);
+    queue_refused(c, 3);
+
+    // One region: done as soon as its configuration is in
+    c = empty_config(6, 128, 64);
+    set_region(c, 0, 2, 0, 0, 128, 64);
+    p = add_picture(c, default_profile(seed + 2), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
+    // Regions that leave a gap
+    c = empty_config(7, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 80, 0, 128, 64);
+    queue_refused(c, 3);
+    p = add_picture(grid_2x2(8, 128, 64, 64, 32), default_profile(seed + 3), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+
+    // Copies that differ in the Cb offset
+    c = empty_config(9, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    p = add_picture(c, default_profile(seed), PICTURE_REFUSED);
+    expect_error(2, 9, -1);
+    stand_in = new(c, default_profile(seed));
+    queue_config(0, p, 0);
+    queue_discarded(0, stand_in, 4);
+    c.cb_qp_offset = 2;
+    for (int beat = 0; beat < 2; beat++)
+      push_beat(1, config_beat(c, beat), 2'd0, 0, -1, -1, 0, 0);
+    queue_discarded(1, stand_in, 4);
+
+    // A good picture with a stray side and format faults on every port
+    foreach (base[n])
+      base[n] = port_queue[n].size() + 2;
+    p = add_picture(grid_2x2(10, 128, 64, 64, 32), default_profile(seed + 4), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    c = grid_2x2(10, 128, 64, 32, 32);
+    stand_in = new(c, default_profile(seed));
+
+    // Port 0: a vertical side at a column where no boundary lies
+    expect_error(5, -1, 0);
+    insert_side_of(0, base[0] + 3 * 5, stand_in, stand_in.find_segment(0, 32, 8), 0);
+
+    // Port 1: configuration beat 1 on its own between two sides
+    expect_error(1, -1, 1);
+    b.data = config_beat(pictures[p].cfg, 1);
+    b.kind = 2'd0;
+    b.not_before = 0;
+    b.picture = -1;
+    b.segment = -1;
+    b.side = 0;
+    b.last = 0;
+    port_queue[1].insert(base[1] + 3 * 4, b);
+
+    // Port 2: a side cut short by a beat of kind 3, then sent whole
+    expect_error(1, -1, 2);
+    record = port_queue[2][base[2] + 3 * 7].data;
+    b.data = 128'h0;
+    b.kind = 2'd3;
+    port_queue[2].insert(base[2] + 3 * 7, b);
+    b.data = port_queue[2][base[2] + 3 * 7 + 2].data;
+    b.kind = 2'd2;
+    port_queue[2].insert(base[2] + 3 * 7, b);
+    b.data = record;
+    b.kind = 2'd1;
+    port_queue[2].insert(base[2] + 3 * 7, b);
+
+    // Port 3: a strip beat after a whole side
+    expect_error(1, -1, 3);
+    b.data = port_queue[3][base[3] + 3 * 4 + 2].data;
+    b.kind = 2'd2;
+    port_queue[3].insert(base[3] + 3 * 5, b);
+
+    wait_finished(30000);
+  endtask
+
+  function automatic void insert_side_of(int port, int position, picture_model m, int segment, bit side);
+    beat_t b;
+    logic [255:0] strip = m.side_strip(segment, side);
+    b.not_before = 0;
+    b.picture = -1;
+    b.segment = -1;
+    b.side = 0;
+    b.last = 0;
+    b.kind = 2'd2;
+    b.data = strip[255:128];
+    port_queue[port].insert(position, b);
+    b.data = strip[127:0];
+    port_queue[port].insert(position, b);
+    b.kind = 2'd1;
+    b.data = pack_record(m.side_record(segment, side));
+    port_queue[port].insert(position, b);
+  endfunction
+
+  // Tile-corner segments before and after the vertical sides next to them
+  task automatic test_corner_order();
+    int p;
+    $display("tile corner: crossing sides first, vertical sides first, and mixed, on every core");
+    p = add_picture(grid_2x2(1, 256, 128, 128, 64), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
+    p = add_picture(grid_2x2(2, 256, 128, 128, 64), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_VERTICAL_FIRST, 0);
+    p = add_picture(grid_2x2(3, 256, 128, 128, 64), default_profile(seed + 2), PICTURE_ACTIVE);
+    queue_core(p, 0, ORDER_HORIZONTAL_FIRST, 0);
+    queue_core(p, 1, ORDER_VERTICAL_FIRST, 0);
+    queue_core(p, 2, ORDER_VERTICAL_FIRST, 0);
+    queue_core(p, 3, ORDER_HORIZONTAL_FIRST, 0);
+    wait_finished(30000);
+  endtask
+
+  // Chroma QP offsets, slice offsets and the slice rule
+  task automatic test_qp_offsets();
+    picture_config_t c;
+    source_profile_t profile;
+    int p;
+    $display("chroma QP offsets, slice offsets and cross_ok");
+
+    // Cr offset +5 at QpY 37, intra on both sides
+    c = grid_2x2(1, 256, 128, 128, 64);
+    c.cr_qp_offset = 5;
+    profile = default_profile(seed);
+    profile.qp_low = 37;
+    profile.qp_high = 37;
+    profile.intra_per_16 = 16;
+    profile.offset_range = 0;
+    profile.disabled_per_64 = 0;
+    profile.cross_off_per_64 = 0;
+    p = add_picture(c, profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
+    // Offsets of both signs, the widest slice offsets, slices that refuse filtering across
+    c = grid_2x2(2, 256, 128, 128, 64);
+    c.cb_qp_offset = 7;
+    c.cr_qp_offset = -4;
+    c.tiles = 0;
+    profile = default_profile(seed + 1);
+    profile.qp_low = 24;
+    profile.qp_high = 51;
+    profile.intra_per_16 = 10;
+    profile.offset_range = 6;
+    profile.cross_off_per_64 = 24;
+    profile.disabled_per_64 = 6;
+    p = add_picture(c, profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+
+    c = grid_4x1(3, 256, 128);
+    c.cb_qp_offset = -12;
+    c.cr_qp_offset = 12;
+    c.tiles = 0;
+    profile.seed = seed + 2;
+    profile.qp_low = -12;
+    profile.qp_high = 51;
+    p = add_picture(c, profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
+    // Tile boundaries not filtered across; edges inside a region still are
+    c = grid_2x2(4, 256, 128, 128, 64);
+    c.across_tiles = 0;
+    p = add_picture(c, default_profile(seed + 3), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(30000);
+  endtask
+
+  // Lossless and PCM sides: the whole edge stays unfiltered
+  task automatic test_bypass();
+    source_profile_t profile = default_profile(seed);
+    int p;
+    $display("bypass sides on a quarter of the blocks");
+    profile.bypass_per_64 = 16;
+    profile.intra_per_16 = 8;
+    p = add_picture(grid_2x2(1, 256, 128, 128, 64), profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    profile.seed = seed + 1;
+    p = add_picture(grid_4x1(2, 256, 128), profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+    wait_finished(30000);
+  endtask
+
+  // Resets alone, in mid-traffic, and with the cores out of step
+  task automatic test_reset();
+    int p;
+    int start;
+
+    $display("reset: alone");
+    wait_cycles(20);
+    reset_begin(6);
+    reset_end();
+    wait_cycles(10);
+
+    // Beats offered through the reset are taken in the first cycle the ports open
+    $display("reset: configuration offered on every port while in reset");
+    reset_begin(8);
+    p = add_picture(grid_2x2(1, 128, 64, 64, 32), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    first_accept = '{-1, -1, -1, -1};
+    reset_end();
+    wait_cycles(16);
+    for (int n = 0; n < 4; n++) begin
+      $display("reset: port %0d took its first beat in cycle %0d, %0d cycles after rst_n rose", n, first_accept[n],
+               first_accept[n] - reset_windows[reset_windows.size() - 1].to);
+      if (first_accept[n] < 0)
+        error($sformatf("port %0d took no beat within 16 cycles of the end of reset", n));
+    end
+    wait_finished(20000);
+
+    // Reset while every port, the write-back stream and the events are busy
+    $display("reset: in mid-traffic");
+    ready_mode = READY_RANDOM;
+    drop_per_100 = 10;
+    p = add_picture(grid_2x2(2, 512, 256, 256, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    start = beats_accepted;
+    while (beats_accepted < start + 60)
+      @(posedge clk);
+    for (int n = 0; n < 4; n++)
+      if (port_queue[n].size() == 0)
+        stop_now("reset run: a port is idle when the reset should hit it");
+    reset_begin(5);
+    p = add_picture(grid_2x2(3, 256, 128, 128, 64), default_profile(seed + 2), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    reset_end();
+    wait_finished(30000);
+
+    // Reset while a configuration packet is half sent on port 0
+    $display("reset: between the beats of a configuration packet");
+    ready_mode = READY_ALWAYS;
+    p = add_picture(grid_2x2(4, 128, 64, 64, 32), default_profile(seed + 3), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, cycle + 2);
+    for (int i = 1; i < port_queue[0].size(); i++)
+      port_queue[0][i].not_before = cycle + 40;
+    wait_cycles(20);
+    reset_begin(4);
+    p = add_picture(grid_2x2(5, 128, 64, 64, 32), default_profile(seed + 4), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    reset_end();
+    wait_finished(20000);
+
+    // Cores out of step: core 0 is a picture behind when the reset comes
+    $display("reset: cores a picture apart");
+    p = add_picture(grid_2x2(6, 128, 64, 64, 32), default_profile(seed + 5), PICTURE_ACTIVE);
+    for (int core = 1; core < 4; core++)
+      queue_core(p, core, ORDER_INTERLEAVE, 0);
+    wait_cycles(60);
+    reset_begin(6);
+    p = add_picture(grid_2x2(6, 128, 64, 64, 32), default_profile(seed + 5), PICTURE_REFUSED);
+    expect_error(4, 6, -1);
+    queue_core(p, 0, ORDER_INTERLEAVE, 0);
+    p = add_picture(grid_2x2(7, 128, 64, 64, 32), default_profile(seed + 6), PICTURE_ACTIVE);
+    queue_core(p, 0, ORDER_INTERLEAVE, 0);
+    for (int core = 1; core < 4; core++)
+      queue_core(p, core, ORDER_INTERLEAVE, cycle + 150);
+    reset_end();
+    wait_finished(30000);
+  endtask
+
+  // Several horizontal boundaries over one column, and T junctions of both kinds
+  task automatic test_slices_tiles();
+    int p;
+    $display("four full-width slices, then 3x2 tiles in four regions with T junctions");
+    p = add_picture(slices_1x4(1, 256, 256), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    p = add_picture(tiles_3x2(2, 384, 128, 0), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
+    p = add_picture(tiles_3x2(3, 384, 128, 0), default_profile(seed + 2), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_VERTICAL_FIRST, 0);
+    p = add_picture(tiles_3x2(4, 384, 128, 1), default_profile(seed + 3), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
+    p = add_picture(tiles_3x2(5, 384, 128, 1), default_profile(seed + 4), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_VERTICAL_FIRST, 0);
+    wait_finished(40000);
+  endtask
+
+  // The last beat of every span waits 150 cycles for wb_ready
+  task automatic test_last_beat_hold();
+    int p;
+    ready_mode = READY_HOLD_LAST;
+    $display("long wb_ready hold on the last beat of every span");
+    p = add_picture(grid_2x2(1, 128, 64, 64, 32), default_profile(seed), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    p = add_picture(slices_1x4(2, 64, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(30000);
+  endtask
+
+  // Random grids, owners, orders, core speeds and wb_ready
+  task automatic test_random();
+    picture_config_t c;
+    int p;
+    int width;
+    int height;
+    int owner [4];
+    int swap;
+    int other;
+    int shape;
+    string shapes [6] = '{"2x2", "4x1", "1x4", "3x2", "2x1", "1x2"};
+    ready_mode = READY_RANDOM;
+    drop_per_100 = random_range(0, 30);
+    for (int n = 0; n < 4; n++)
+      idle_per_100[n] = random_range(0, 40);
+    $display("random: drops %0d%%, idle %0d %0d %0d %0d%%", drop_per_100, idle_per_100[0], idle_per_100[1],
+             idle_per_100[2], idle_per_100[3]);
+    for (int i = 1; i <= 4; i++) begin
+      width = 16 * random_range(8, 24);
+      height = 16 * random_range(4, 12);
+      shape = random_range(0, 5);
+      case (shape)
+        0: c = grid_2x2(i, width, height, 16 * random_range(1, width / 16 - 1), 16 * random_range(1, height / 16 - 1));
+        1: c = grid_4x1(i, width + 128, height);
+        2: c = slices_1x4(i, width, height + 64);
+        3: c = tiles_3x2(i, width + 64, height, random_range(0, 1) == 1);
+        4: begin
+          c = empty_config(i, width, height);
+          set_region(c, 0, 0, 0, 0, width / 32 * 16, height);
+          set_region(c, 1, 1, width / 32 * 16, 0, width, height);
+        end
+        default: begin
+          c = empty_config(i, width, height);
+          set_region(c, 0, 0, 0, 0, width, height / 32 * 16);
+          set_region(c, 1, 1, 0, height / 32 * 16, width, height);
+        end
+      endcase
+
+      // Give the regions to the cores in a random order
+      owner = '{0, 1, 2, 3};
+      for (int n = 3; n > 0; n--) begin
+        other = random_range(0, n);
+        swap = owner[n];
+        owner[n] = owner[other];
+        owner[other] = swap;
+      end
+      for (int r = 0; r < 4; r++)
+        c.region[r].owner = owner[r];
+      c.cb_qp_offset = random_range(-12, 12);
+      c.cr_qp_offset = random_range(-12, 12);
+      c.tiles = random_range(0, 1) == 1;
+      c.across_tiles = random_range(0, 3) != 0;
+      $display("random: picture %0d is %0dx%0d in a %s grid, regions owned by cores %0d %0d %0d %0d", i, c.width,
+               c.height, shapes[shape], owner[0], owner[1], owner[2], owner[3]);
+      p = add_picture(c, default_profile(seed + i), PICTURE_ACTIVE);
+      queue_picture(p, ORDER_RANDOM, (i == 1) ? 0 : FIRST_PICTURE_DELAY);
+    end
+    wait_finished(60000);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ready_drops": test_ready_drops();
+      "two_pictures": test_two_pictures();
+      "refused": test_refused();
+      "corner_order": test_corner_order();
+      "qp_offsets": test_qp_offsets();
+      "bypass": test_bypass();
+      "reset": test_reset();
+      "slices_tiles": test_slices_tiles();
+      "last_beat_hold": test_last_beat_hold();
+      "random": test_random();
+      default: stop_now($sformatf("no run named %s", name));
+    endcase
+  endtask
+
+  initial begin
+    for (int i = 0; i < 16; i++)
+      pic_lookup[i] = -1;
+    for (int n = 0; n < 4; n++) begin
+      in_valid[n] = 1'b0;
+      in_data[n] = '0;
+      in_kind[n] = 2'd0;
+    end
+    wb_ready = 1'b1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h9e3779b9 ^ seed;
+    reset_windows.push_back('{from: 0, to: 8});
+    $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+  end
+
+  initial begin
+    #0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1;
+    while (cycle < 14)
+      @(posedge clk);
+    last_activity = cycle;
+    run_test(test_name);
+    check_complete();
+    if (errors > 0)
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
