@@ -245,7 +245,8 @@ Cr, row r, column c                    20 + 2r + c
 ====================================  ===================
 
 At the picture's top edge only quadrants 1 and 3 leave, at the bottom edge only 0 and 2. The quadrants
-of a region leave in the order 0, 1, 2, 3, one after another.
+of a region leave in the order 0, 1, 2, 3. Horizontal chroma beats may leave between them, but no quadrant
+of another region does.
 
 Horizontal luma (kind 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +309,8 @@ Code  Name                      Cause and outcome
                                 port waits for the next record or configuration beat 0.
 2     mismatch                  Configuration copies of picture ``done_pic`` differ. The picture is refused.
 3     refused                   Configuration of picture ``done_pic`` breaks a rule of Pictures and regions.
-                                The picture is refused.
+                                The picture is refused. One event is given for each owner's copy, with
+                                ``done_x`` the port that sent it.
 4     abandoned                 A core that owns a region of picture ``done_pic`` sent a later picture's
                                 configuration before this one was complete (after a reset). The picture is
                                 dropped.
