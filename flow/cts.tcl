@@ -84,8 +84,9 @@ clock_tree_synthesis -clk_nets macro_clock -root_buf BUFx24_ASAP7_75t_L -buf_lis
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the register tree until the macros lead it by about 80 ps
-# Each step puts one more buffer between the root net and the register tree, which leaves the macro branch as it is.
+# Delay the register tree until the macros lead it by about 80 ps or more
+# Each step puts one more buffer between the root net and the register tree, which leaves the macro branch as it
+# is. A longer lead only shortens the register-to-macro paths, which start beside the macros.
 set macro_lead 80.0
 set register_root $root_net
 for {set step 0} {$step < 8} {incr step} {
@@ -155,10 +156,10 @@ proc report_tree {} {
 }
 report_tree
 
-# Repair hold and setup behind the tree
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
-set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+# Repair setup behind the tree
+# Hold is repaired after global routing, once the clock wires have their layers. The gated branches drift
+# apart on the global routes, so a hold repair on placement estimates was largely done over there, and
+# the two repairs together added a third more buffers than the later one alone.
 repair_timing -setup -setup_margin 15
 detailed_placement
 check_placement -verbose
@@ -166,7 +167,7 @@ check_placement -verbose
 # Report the stage
 estimate_parasitics -placement
 report_tree
-puts "cts: $hold_buffers hold buffers"
+puts [format "cts: worst hold slack %.1f ps, repaired after global routing" [sta::worst_slack -min]]
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -6,8 +6,11 @@ source flow/handoff.tcl
 set block [ord::get_db_block]
 
 # Time the finished layout on its extracted wires
+# The layout is extracted afresh, because the hand-off SPEF may come from an earlier ECO.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/eco_start.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/eco_start.spef
 }
 read_constraints
 set setup_slack [sta::worst_slack -max]
@@ -38,12 +41,17 @@ proc net_pins {} {
 }
 
 # Repair on the extracted wires, with new and moved nets on global routes
+# Hold repair may use the kit's delay cells, as in the route stage. Its margin lies just under zero, so that
+# it mends the endpoints that fail and leaves alone the thousands that meet hold narrowly.
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 2
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin -0.01
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -58,8 +58,25 @@ $(eval $(call layout_stage,stitch,place_global,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,place,stitch,flow/place.tcl))
 $(eval $(call layout_stage,cts,place,flow/cts.tcl))
 $(eval $(call layout_stage,route,cts,flow/route.tcl))
-$(eval $(call layout_stage,finish,route,flow/finish.tcl,flow/image.tcl))
-$(eval $(call layout_stage,eco,finish,flow/eco.tcl))
+$(eval $(call layout_stage,finish,route,flow/finish.tcl,flow/handoff.tcl flow/stream.py))
+$(eval $(call layout_stage,eco,finish,flow/eco.tcl,flow/handoff.tcl flow/stream.py))
+
+# Hand-off views of the final layout
+# Each corner's timing view comes from a session of its own.
+.PHONY: views image
+views: $(eco_stamp)
+	@for corner in slow fast; do \
+		echo "views: $$corner"; \
+		FLOW_CORNER=$$corner $(call layout,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/views_$$corner.log; echo "views: $$corner failed"; exit 1; }; \
+	done
+
+# Draw the placed layout for the run records
+image: $(eco_stamp)
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_IMAGE=$(FLOW_BUILD)/final.png \
+		openroad -no_init -no_splash -exit -gui flow/image.tcl > $(LOGS)/image.log 2>&1 \
+		|| { tail -20 $(LOGS)/image.log; echo "image: failed"; exit 1; }
+	@echo "image: $(FLOW_BUILD)/final.png"
 
 # Checks of the stitched design
 # The flow runs through global placement and the scan stitch, then holds the database to the

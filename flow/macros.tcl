@@ -102,7 +102,8 @@ foreach bank [lrange $vertical_banks 2 3] y [list $group_bottom $upper_bottom] {
 set x [expr {$x + $bank_width}]
 put_macro $vertical_record $x $group_bottom MY
 set x [expr {$x + $record_width}]
-lappend channels [list $x $core_bottom [expr {$x + $channel}] [expr {$core_bottom + [[$vertical_record getMaster] getHeight] / double($dbu)}]]
+set record_height [expr {[[$vertical_record getMaster] getHeight] / double($dbu)}]
+lappend channels [list $x $core_bottom [expr {$x + $channel}] [expr {$group_bottom + $record_height}]]
 
 # Keep the pin channels for the macro input buffers
 # Global placement keeps logic out of a soft blockage, while repair may still put buffers there.
@@ -110,6 +111,7 @@ foreach box $channels {
     create_blockage -region $box -soft
 }
 
+# Report the macro places
 foreach inst [concat $wall $vertical_banks [list $vertical_record]] {
     set box [$inst getBBox]
     puts [format "macro %-45s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \

@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros of the wall, reached from the core's M5 straps
+# Sort the macros into the wall and the vertical group
 # pdngen reads instance names as regular expressions, so each name is quoted whole.
 set wall_names {}
 set group_names {}
@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
         lappend group_names $pattern
     }
 }
+# Macros of the wall, reached from the core's M5 straps
 define_pdn_grid -name wall -macro -instances $wall_names -halo 0.5 -voltage_domains CORE
 add_pdn_connect -grid wall -layers {M4 M5}
 
@@ -63,10 +64,11 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# List the bump points that feed the grid
-# A supply's bumps stand where its M9 and M8 straps cross.
-set channel [open $build_dir/bumps.tsv w]
-puts $channel "net\tlayer\tx_um\ty_um"
+# List the points that feed the grid
+# A supply's bumps stand where its M9 and M8 straps cross. Each 16 um pad feeds its M9 strap along its
+# whole width, so three points are listed for each pad.
+set table [open $report_dir/bumps.tsv w]
+puts $table "net\tlayer\tx_um\ty_um"
 foreach name {VDD VSS} {
     set columns {}
     set rows {}
@@ -83,9 +85,14 @@ foreach name {VDD VSS} {
     }
     foreach x [lsort -real -unique $columns] {
         foreach y [lsort -real -unique $rows] {
-            puts $channel [format "%s\tM9\t%.3f\t%.3f" $name $x $y]
+            foreach shift {-7.0 0.0 7.0} {
+                set point [expr {$y + $shift}]
+                if {$point * $dbu > [$core yMin] && $point * $dbu < [$core yMax]} {
+                    puts $table [format "%s\tM9\t%.3f\t%.3f" $name $x $point]
+                }
+            }
         }
     }
     puts "pdn: $name bumps at [llength [lsort -unique $columns]] x [llength [lsort -unique $rows]] strap crossings"
 }
-close $channel
+close $table

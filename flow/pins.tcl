@@ -81,16 +81,16 @@ foreach field {valid kind code pic x y} {
 spread_pins $names north M5 [expr {$centre - 15.0}] [expr {$centre + 15.0}]
 
 # List the pins by edge for the integration notes
-set channel [open $report_dir/pins.tsv w]
-puts $channel "port\tedge\tlayer\tx_um\ty_um"
+set table [open $report_dir/pins.tsv w]
+puts $table "port\tedge\tlayer\tx_um\ty_um"
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             set edge [expr {$x < 1 ? "west" : $x > $die_width - 1 ? "east" : $y < 1 ? "south" : "north"}]
-            puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f" [$bterm getName] $edge [[$box getTechLayer] getName] $x $y]
+            puts $table [format "%s\t%s\t%s\t%.3f\t%.3f" [$bterm getName] $edge [[$box getTechLayer] getName] $x $y]
         }
     }
 }
-close $channel
+close $table

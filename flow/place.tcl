@@ -1,19 +1,21 @@
 # Placement
-# The place_global stage places the scan-swapped design for chain stitching. The place stage starts from
-# the stitched design and repairs it.
 
 source flow/setup.tcl
 
 # Spread the cells below the placer's default density
-# The cells fill only about 30% of the free rows, and spreading them leaves the pin channels room to route.
+# The cells fill only about a third of the free rows, and spreading them leaves the pin channels room to route.
 set density 0.55
 
-# Place for wire length and timing, or settle the stitched chains into the placement
+# Place for wire length and timing
+# The first placement only gives the scan stitch its flop places, and the place stage starts again from the
+# stitched design.
 if {$stage eq "place_global"} {
     global_placement -timing_driven -density $density
     save_stage
     exit
 }
+
+# Settle the stitched chains into the placement
 global_placement -incremental -timing_driven -density $density
 
 # Buffer the ports

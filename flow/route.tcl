@@ -2,28 +2,33 @@
 
 source flow/setup.tcl
 
-set block [ord::get_db_block]
-
 # Leave room on the lower layers for pin access
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Route globally and repair timing on the routes
+# Route globally
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 
 # Time the ports against the clock arrivals on the global routes
 read_constraints
 estimate_parasitics -global_routing
+
+# Repair on the global routes, and route the changed nets again
+# Hold repair may use the kit's delay cells, which the fractional-drive bar keeps out otherwise. One delay
+# cell stands for several buffers on the short scan and input paths.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set before [llength [[ord::get_db_block] getInsts]]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $delay_cells
+puts "route: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] hold buffers"
 detailed_placement
 check_placement -verbose
-
-# Route again over the repaired placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
