@@ -14,3 +14,11 @@ simulate = poppy sim -f $(1) --top $(2)
 
 # Versions, for the run records
 tool_versions = { gatesyn --version; laypnr --version; poppy --version; eqcheck --version; } 2>&1
+
+# Fail at once when a tool that the flow calls is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator yosys openroad; do \
+		command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: every tool found"
