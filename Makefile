@@ -36,7 +36,7 @@ bench:
 early: $(stitch_stamp)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out build/signoff/early
 
-ci: lint bench flow-checks early
+ci: lint unit bench own-checks-selftest flow-checks early
 
 clean:
 	rm -rf build/*
