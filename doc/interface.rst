@@ -123,7 +123,7 @@ Beat 0:
 Bits       Field             Meaning
 =========  ================  ==================================================================
 0          beat              0
-4:1        pic               Picture sequence number (modulo 16)
+4:1        pic               Picture sequence number (modulo 16), one more for each picture
 14:5       width             Picture width / 8
 24:15      height            Picture height / 8
 29:25      cb_qp_offset      ``pps_cb_qp_offset``, signed, -12 to 12
@@ -419,7 +419,10 @@ Two events in one cycle                    Both are queued; they leave one a cyc
 =========================================  ==========================================================
 
 Two pictures may be in flight: the stitcher keeps the configurations of the current and the next picture,
-and the next picture's spans start as slots and columns become free.
+and the next picture's spans start as slots and columns become free. Configurations are taken in picture
+order: after the first picture following a reset, a configuration is taken only when its number follows
+the last one taken. A picture of one region has no span and is done as soon as its configuration is
+complete, so its done event may come before that of an earlier picture.
 
 Reset
 ~~~~~

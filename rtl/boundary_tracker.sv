@@ -942,10 +942,11 @@ module boundary_tracker
       end else begin
         upper_stored[winner.entry][winner.point] <= 1'b1;
       end
+      // Let the tile go follow six cycles after a stored half issues, when its result is in the tile buffer
       if (winner.vdest == VDEST_TILE_DONE) begin
         point_issued[winner.entry][winner.point] <= 1'b1;
       end else begin
-        point_settle[winner.entry][winner.point] <= 3'd7;
+        point_settle[winner.entry][winner.point] <= 3'd5;
       end
     end
     if (go_grant) begin
@@ -977,10 +978,12 @@ module boundary_tracker
   // Spans done once their own write-back and that of their crossing regions is accepted
   logic [1:0][MAX_SPANS-1:0] span_done;
   logic [1:0] picture_done;
+  logic [1:0] single_region;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       picture_done[e] = active[e] & ~picture_reported[e];
+      single_region[e] = 1'b1;
       for (int k = 0; k < MAX_SPANS; k++) begin
         /* verilator lint_off UNUSEDSIGNAL */
         span_t sp;
@@ -997,6 +1000,9 @@ module boundary_tracker
                           & (~tail_point_needed | point_acked[e][sp.tail_point]);
         if (sp.valid & ~span_reported[e][k]) begin
           picture_done[e] = 1'b0;
+        end
+        if (sp.valid) begin
+          single_region[e] = 1'b0;
         end
       end
     end
@@ -1092,6 +1098,14 @@ module boundary_tracker
         event_pic = pictures[current].pic;
         picture_sent[current] = 1'b1;
         retire[current] = 1'b1;
+      end
+      // A picture of one region is done once its configuration is complete, even ahead of the current one
+      if (~event_valid & picture_done[~current] & single_region[~current]) begin
+        event_valid = 1'b1;
+        event_kind = EVENT_PICTURE;
+        event_pic = pictures[~current].pic;
+        picture_sent[~current] = 1'b1;
+        retire[~current] = 1'b1;
       end
     end
   end

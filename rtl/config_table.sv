@@ -141,21 +141,33 @@ module config_table
   logic match_entry;
   logic free_entry;
   logic free_any;
+  logic in_sequence;
+  logic [3:0] latest_pic;
   logic [1:0] abandon;
   logic [1:0][1:0] abandon_port;
 
-  // Pick the port a cycle ahead, so that the copy is handled from a registered choice
+  // Pick the port a cycle ahead, so that the copy is handled from a registered choice. The ports take turns,
+  // because a held copy on one port must not starve the copy that would release it on another.
   logic pick_any;
   logic [1:0] pick_port;
+  logic [1:0] pick_first;
 
   always_comb begin
     pick_any = 1'b0;
     pick_port = 2'd0;
-    for (int q = 3; q >= 0; q--) begin
-      if (config_valid[q]) begin
+    for (int i = 3; i >= 0; i--) begin
+      if (config_valid[pick_first + 2'(i)]) begin
         pick_any = 1'b1;
-        pick_port = 2'(q);
+        pick_port = pick_first + 2'(i);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_first <= 2'd0;
+    end else if (pick_any & (config_take == 4'b0000)) begin
+      pick_first <= pick_port + 2'd1;
     end
   end
 
@@ -180,10 +192,27 @@ module config_table
     end
     match_entry = match_valid[1];
     free_any = (pictures[0].state == PICTURE_FREE) | (pictures[1].state == PICTURE_FREE);
+    in_sequence = (take_pic == latest_pic + 4'd1)
+                  | ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE));
     if ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE)) begin
       free_entry = current;
     end else begin
       free_entry = pictures[1].state == PICTURE_FREE;
+    end
+  end
+
+  // Note ports that offer a later picture's copy, which may be held until this picture is done
+  logic [1:0][3:0] offer_later;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_later <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        for (int q = 0; q < 4; q++) begin
+          offer_later[e][q] <= config_valid[q] & later(config_data[q].pic, pictures[e].pic);
+        end
+      end
     end
   end
 
@@ -194,7 +223,7 @@ module config_table
       abandon_port[e] = 2'd0;
       for (int q = 3; q >= 0; q--) begin
         if ((pictures[e].state == PICTURE_WAIT) & pictures[e].owners[q] & ~arrived[e][q]
-            & last_valid[q] & later(last_pic[q], pictures[e].pic)) begin
+            & ((last_valid[q] & later(last_pic[q], pictures[e].pic)) | offer_later[e][q])) begin
           abandon[e] = 1'b1;
           abandon_port[e] = 2'(q);
         end
@@ -209,6 +238,20 @@ module config_table
   logic mismatch;
   logic accept_copy;
   logic room;
+  logic [3:0] refusal_pending;
+  logic refusal_copies;
+  logic refusal_sent;
+  logic [1:0] refusal_port;
+
+  // Give each owner's copy of a refused picture its own event, the copies already in the table first
+  always_comb begin
+    refusal_port = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (refusal_pending[q]) begin
+        refusal_port = 2'(q);
+      end
+    end
+  end
 
   assign room = error_count <= 3'd2;
 
@@ -221,6 +264,7 @@ module config_table
     config_take = 4'b0000;
     error_push = 1'b0;
     error_new = '0;
+    refusal_sent = 1'b0;
     if (building) begin
       if ((build_step == 5'(BUILD_LAST)) & build_bad) begin
         drop[build_entry] = 1'b1;
@@ -228,6 +272,10 @@ module config_table
         error_push = 1'b1;
         error_new = '{code: ERROR_REFUSED, pic: pictures[build_entry].pic, port: last_port};
       end
+    end else if (room & (refusal_pending != 4'b0000)) begin
+      refusal_sent = 1'b1;
+      error_push = 1'b1;
+      error_new = '{code: ERROR_REFUSED, pic: refused_pic, port: refusal_port};
     end else if (room & (abandon != 2'b00)) begin
       drop[abandon[1]] = 1'b1;
       drop_pic_value = pictures[abandon[1]].pic;
@@ -247,7 +295,11 @@ module config_table
         end
       end else if (refused_valid & (refused_pic == take_pic)) begin
         config_take[take_port] = 1'b1;
-      end else if (free_any) begin
+        if (refusal_copies) begin
+          error_push = 1'b1;
+          error_new = '{code: ERROR_REFUSED, pic: take_pic, port: take_port};
+        end
+      end else if (free_any & in_sequence) begin
         config_take[take_port] = 1'b1;
         allocate = 1'b1;
       end
@@ -258,6 +310,33 @@ module config_table
   always_ff @(posedge clk) begin
     if (allocate) begin
       last_port <= take_port;
+    end
+  end
+
+  // Latest picture taken into the table; a later one waits for an empty table unless it follows directly
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latest_pic <= 4'd0;
+    end else if (allocate) begin
+      latest_pic <= take_pic;
+    end
+  end
+
+  // Refusal events still owed to the copies that arrived during the build
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refusal_pending <= 4'b0000;
+      refusal_copies <= 1'b0;
+    end else begin
+      if (refusal_sent) begin
+        refusal_pending[refusal_port] <= 1'b0;
+      end
+      if (building & (build_step == 5'(BUILD_LAST)) & build_bad) begin
+        refusal_pending <= arrived[build_entry] & ~(4'b0001 << last_port);
+        refusal_copies <= 1'b1;
+      end else if (drop != 2'b00) begin
+        refusal_copies <= 1'b0;
+      end
     end
   end
 
@@ -537,6 +616,24 @@ module config_table
     end
   end
 
+  // A picture of one region has no spans to find: its region must be the whole picture
+  logic single_region;
+  logic single_whole;
+
+  always_comb begin
+    single_region = 1'b0;
+    single_whole = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (regions[i].valid) begin
+        single_whole = (regions[i].x0 == 10'd0) & (regions[i].y0 == 10'd0) & (regions[i].x1 == width)
+                       & (regions[i].y1 == height);
+      end
+    end
+    if ($countones({regions[3].valid, regions[2].valid, regions[1].valid, regions[0].valid}) == 1) begin
+      single_region = 1'b1;
+    end
+  end
+
   // Step the build
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -561,7 +658,10 @@ module config_table
     end else if (building) begin
       build_step <= build_step + 5'd1;
       if (build_step == 5'(BUILD_CHECK)) begin
-        build_bad <= regions_bad(build_config);
+        build_bad <= regions_bad(build_config) | (single_region & ~single_whole);
+        if (single_region) begin
+          build_step <= 5'(BUILD_LAST);
+        end
       end
       if (pair_valid) begin
         if (overlap | (new_span & (span_count == 3'(MAX_SPANS)))) begin
