@@ -47,6 +47,12 @@ module dbf_stitcher_tb;
   // first picture hold back their later pictures by this many cycles
   localparam int FIRST_PICTURE_DELAY = 40;
   localparam int QUIET_LIMIT = 4000;
+  localparam int LATENCY_BOUND = 15;
+  localparam int VERTICAL_WINDOW = 64;
+
+  // One side in the assembler and two beats in the skid buffer may wait for a configuration
+  localparam int EARLY_BEAT_LIMIT = 5;
+  localparam int ENTRY_DATA_BEATS = EARLY_BEAT_LIMIT + 1;
 
   // Clock and reset
   real period_ns = 1.0;
@@ -162,6 +168,17 @@ module dbf_stitcher_tb;
   int watchdog_cycle = 200000;
   int beats_accepted = 0;
   int first_side_cycle = -1;
+  int hold_from = -1;
+  int hold_to = -1;
+
+  // Horizontal beat bookkeeping: luma beats in order of acceptance, and wb_ready high cycles so far
+  int ready_high_cycles = 0;
+  int luma_beats = 0;
+  int luma_sequence [int];
+  int luma_ready_mark [int];
+  int chroma_hold_worst = 0;
+  int chroma_between_quadrants = 0;
+  int window_lead_worst = 0;
   int planned_segments [$];
   bit planned_sides [$];
 
@@ -191,26 +208,32 @@ module dbf_stitcher_tb;
 
   function automatic void stop_now(string message);
     check_picture_window();
+    for (int n = 0; n < 4; n++)
+      if (port_queue[n].size() > 0 && port_queue[n][0].picture >= 0)
+        $display("port %0d waits with a beat of kind %0d of picture %0d, after %0d beats of that picture", n,
+                 port_queue[n][0].kind, pictures[port_queue[n][0].picture].cfg.pic,
+                 picture_port_beats[port_queue[n][0].picture][n]);
     $display("BENCH FAIL: %s", message);
     $finish;
   endfunction
 
-  // A picture enters (a third beat on one port) only once the picture two ahead of it is done. Refused
-  // pictures hold no place, and the slack covers the event queue.
+  // A picture enters once one port has taken its configuration and more data than the assembler and the skid
+  // buffer hold, and then at most one earlier picture may still be open. Refused pictures hold no place, a
+  // picture of one region may be done before earlier ones, and the slack covers the event queue.
   function automatic void check_picture_window();
-    int earlier [$];
+    int open [$];
     foreach (pictures[k]) begin
-      earlier.delete();
-      for (int j = 0; j < k; j++)
-        if (picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j])
-          earlier.push_back(j);
-      if (earlier.size() < 2 || picture_entry_cycle[k] < 0)
+      if (picture_entry_cycle[k] < 0)
         continue;
-      if (picture_exit_cycle[earlier[earlier.size() - 2]] < 0
-          || picture_entry_cycle[k] < picture_exit_cycle[earlier[earlier.size() - 2]] - 8)
-        error($sformatf("picture %0d entered in cycle %0d, while picture %0d was still open (done in cycle %0d)",
-                        pictures[k].cfg.pic, picture_entry_cycle[k], pictures[earlier[earlier.size() - 2]].cfg.pic,
-                        picture_exit_cycle[earlier[earlier.size() - 2]]));
+      open.delete();
+      for (int j = 0; j < k; j++)
+        if (picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j]
+            && (picture_exit_cycle[j] < 0 || picture_exit_cycle[j] > picture_entry_cycle[k] + 8))
+          open.push_back(j);
+      if (open.size() >= 2)
+        error($sformatf("picture %0d entered in cycle %0d, while pictures %0d and %0d were still open",
+                        pictures[k].cfg.pic, picture_entry_cycle[k], pictures[open[0]].cfg.pic,
+                        pictures[open[1]].cfg.pic));
     end
   endfunction
 
@@ -283,22 +306,38 @@ module dbf_stitcher_tb;
     return c;
   endfunction
 
-  // Six tiles in four regions: a full-height column and a wide tile above or below two narrow ones
-  function automatic picture_config_t tiles_3x2(int pic, int width, int height, bit wide_below);
+  // Two bands of a 3x2 tile grid, each split vertically: one tile and two tiles above, two and one below. The
+  // mirror swaps the splits, so the T junctions point the other way at each column.
+  function automatic picture_config_t tiles_3x2(int pic, int width, int height, bit mirror);
+    picture_config_t c = empty_config(pic, width, height);
+    int c1 = width / 3 / 16 * 16;
+    int c2 = 2 * c1;
+    int r1 = height / 2 / 16 * 16;
+    if (mirror) begin
+      set_region(c, 0, 0, c2, 0, width, r1);
+      set_region(c, 1, 1, 0, 0, c2, r1);
+      set_region(c, 2, 2, c1, r1, width, height);
+      set_region(c, 3, 3, 0, r1, c1, height);
+    end else begin
+      set_region(c, 0, 0, 0, 0, c1, r1);
+      set_region(c, 1, 1, c1, 0, width, r1);
+      set_region(c, 2, 2, 0, r1, c2, height);
+      set_region(c, 3, 3, c2, r1, width, height);
+    end
+    return c;
+  endfunction
+
+  // A full-height column beside a wide tile over two narrow ones: the crossing point on the column's edge has
+  // no horizontal span on its left
+  function automatic picture_config_t column_beside_stack(int pic, int width, int height);
     picture_config_t c = empty_config(pic, width, height);
     int c1 = width / 3 / 16 * 16;
     int c2 = 2 * c1;
     int r1 = height / 2 / 16 * 16;
     set_region(c, 0, 0, 0, 0, c1, height);
-    if (wide_below) begin
-      set_region(c, 1, 1, c1, r1, width, height);
-      set_region(c, 2, 2, c1, 0, c2, r1);
-      set_region(c, 3, 3, c2, 0, width, r1);
-    end else begin
-      set_region(c, 1, 1, c1, 0, width, r1);
-      set_region(c, 2, 2, c1, r1, c2, height);
-      set_region(c, 3, 3, c2, r1, width, height);
-    end
+    set_region(c, 1, 1, c1, 0, width, r1);
+    set_region(c, 2, 2, c1, r1, c2, height);
+    set_region(c, 3, 3, c2, r1, width, height);
     return c;
   endfunction
 
@@ -477,7 +516,7 @@ module dbf_stitcher_tb;
           first_side_cycle = cycle;
         if (b.picture >= 0) begin
           picture_port_beats[b.picture][n]++;
-          if (picture_port_beats[b.picture][n] == 3 && picture_entry_cycle[b.picture] < 0)
+          if (picture_port_beats[b.picture][n] == 2 + ENTRY_DATA_BEATS && picture_entry_cycle[b.picture] < 0)
             picture_entry_cycle[b.picture] = cycle;
         end
         if (b.kind == 2'd0 && b.picture >= 0) begin
@@ -489,15 +528,38 @@ module dbf_stitcher_tb;
         if (b.kind != 2'd0 && b.picture >= 0 && picture_state[b.picture] == PICTURE_ACTIVE
             && picture_copies[b.picture] < pictures[b.picture].region_count()) begin
           early_beats[n]++;
-          if (early_beats[n] > 5)
+          if (early_beats[n] > EARLY_BEAT_LIMIT)
             error($sformatf("port %0d took %0d beats of picture %0d before every copy of its configuration", n,
                             early_beats[n], pictures[b.picture].cfg.pic));
         end else begin
           early_beats[n] = 0;
         end
-        if (b.last && b.picture >= 0 && picture_state[b.picture] != PICTURE_DEAD)
+        if (b.last && b.picture >= 0 && picture_state[b.picture] != PICTURE_DEAD) begin
+          if (picture_state[b.picture] == PICTURE_ACTIVE)
+            check_vertical_window(n, b.picture, b.segment, b.side);
           pictures[b.picture].segments[b.segment].side_cycle[b.side] = cycle;
+        end
       end
+  endfunction
+
+  // A first side may lead the oldest unread segment of its span by 63 segments, plus one side held in the
+  // assembler. Segments whose second side is still out are unread, so the lead over them is a lower bound.
+  function automatic void check_vertical_window(int port, int p, int segment, bit side);
+    picture_model m = pictures[p];
+    span_info span = m.spans[m.segments[segment].span];
+    int paired = 0;
+    int lead;
+    if (m.segments[segment].dir != 0 || m.segments[segment].side_cycle[!side] >= 0)
+      return;
+    while (paired < span.segment_count && m.segments[span.first_segment + paired].side_cycle[0] >= 0
+           && m.segments[span.first_segment + paired].side_cycle[1] >= 0)
+      paired++;
+    lead = segment - span.first_segment - paired;
+    if (lead > window_lead_worst)
+      window_lead_worst = lead;
+    if (lead > VERTICAL_WINDOW)
+      error($sformatf("port %0d: side of vertical segment (%0d, %0d) of picture %0d taken %0d segments ahead of the oldest unpaired one",
+                      port, m.segments[segment].x, m.segments[segment].y, m.cfg.pic, lead));
   endfunction
 
   function automatic void drive_ingress();
@@ -516,6 +578,10 @@ module dbf_stitcher_tb;
   endfunction
 
   function automatic void drive_ready();
+    if (cycle + 1 >= hold_from && cycle + 1 < hold_to) begin
+      wb_ready <= 1'b0;
+      return;
+    end
     case (ready_mode)
       READY_RANDOM: begin
         if (burst_left > 0) begin
@@ -623,6 +689,8 @@ module dbf_stitcher_tb;
     end
     previous_wait = wb_valid === 1'b1 && wb_ready !== 1'b1;
     previous_beat = beat;
+    if (wb_ready === 1'b1)
+      ready_high_cycles++;
     if (wb_valid === 1'b1 && wb_ready === 1'b1) begin
       beats_accepted++;
       last_activity = cycle;
@@ -642,6 +710,8 @@ module dbf_stitcher_tb;
     int yb;
     int span;
     int luma_unit;
+    int previous_luma;
+    int hold;
     string where;
 
     if (wb_data[255:240] !== 16'h0)
@@ -699,6 +769,8 @@ module dbf_stitcher_tb;
         where = $sformatf("luma beat (%0d, %0d) of picture %0d", xs, yb, wb_pic);
         if (wb_beat != 2'd0 || wb_mask != 3'd0)
           error($sformatf("%s: wb_beat %0d, wb_mask %0d", where, wb_beat, wb_mask));
+        if (open_unit >= 0)
+          error($sformatf("%s leaves between the quadrants of a region", where));
         u = find_unit(p, UNIT_LUMA, xs, yb);
         if (u < 0) begin
           error($sformatf("%s: no such horizontal segment outside a crossing", where));
@@ -712,10 +784,16 @@ module dbf_stitcher_tb;
           for (int c = 0; c < 4; c++)
             write_sample(p, COMPONENT_LUMA, xs + c, yb - 3 + r, int'(wb_data[10 * (4 * r + c) +: 10]), where);
         unit_written(p, u);
+        luma_sequence[(p << 20) | u] = luma_beats;
+        luma_ready_mark[(p << 20) | u] = ready_high_cycles;
+        luma_beats++;
       end
       2'd2: begin
         yb = 4 * wb_y;
         where = $sformatf("chroma beat (%0d, %0d) mask %0d of picture %0d", 4 * wb_x, yb, wb_mask, wb_pic);
+        previous_luma = -1;
+        if (open_unit >= 0)
+          chroma_between_quadrants++;
         if (wb_beat != 2'd0)
           error($sformatf("%s: wb_beat %0d", where, wb_beat));
         if (wb_mask != 3'b001 && wb_mask != 3'b011 && wb_mask != 3'b111)
@@ -739,8 +817,21 @@ module dbf_stitcher_tb;
             error($sformatf("%s: slot %0d sent twice", where, t));
             continue;
           end
-          if (pictures[p].units[luma_unit].done_cycle < 0)
+          if (pictures[p].units[luma_unit].done_cycle < 0) begin
             error($sformatf("%s: slot %0d leaves before its luma beat", where, t));
+          end else if (t == 0) begin
+            hold = ready_high_cycles - luma_ready_mark[(p << 20) | luma_unit];
+            if (hold > chroma_hold_worst)
+              chroma_hold_worst = hold;
+            if (hold > LATENCY_BOUND)
+              error($sformatf("%s leaves %0d cycles of wb_ready after the luma beat of its first slot", where,
+                              hold));
+          end else if (previous_luma >= 0 && luma_sequence[(p << 20) | luma_unit]
+                                              != luma_sequence[(p << 20) | previous_luma] + 1) begin
+            error($sformatf("%s: slot %0d was not the next horizontal segment out of the filter after slot %0d",
+                            where, t, t - 1));
+          end
+          previous_luma = luma_unit;
           for (int component = 0; component < 2; component++)
             for (int r = 0; r < 2; r++)
               for (int c = 0; c < 2; c++)
@@ -1012,6 +1103,17 @@ module dbf_stitcher_tb;
     end
     $display("latency by unit, cycles: region %0d, picture-edge region %0d, crossing region %0d, horizontal %0d",
              worst[0], worst[1], worst[2], worst[3]);
+
+    // Check the chroma beats, which a packer may hold back, against the bound
+    foreach (pictures[p])
+      if (picture_state[p] == PICTURE_DONE)
+        foreach (pictures[p].units[u])
+          if (pictures[p].units[u].kind == UNIT_CHROMA) begin
+            value = pictures[p].units[u].done_cycle - pictures[p].unit_dependency_cycle(u);
+            if (value > LATENCY_BOUND)
+              error($sformatf("chroma of horizontal segment (%0d, %0d) of picture %0d written %0d cycles after its last side",
+                              pictures[p].units[u].x, pictures[p].units[u].y, pictures[p].cfg.pic, value));
+          end
     $display("FIGURE latency_max_cycles %0d", overall);
     $display("latency from each segment's own second side: at most %0d cycles (region %0d, edge %0d, crossing %0d, horizontal %0d)",
              overall_literal, worst_literal[0], worst_literal[1], worst_literal[2], worst_literal[3]);
@@ -1138,12 +1240,32 @@ module dbf_stitcher_tb;
   // Random drops of wb_ready, single cycles and bursts
   task automatic test_ready_drops();
     int p;
+    int start;
     ready_mode = READY_RANDOM;
     drop_per_100 = 25;
+
+    // Cores 0 and 2 run ahead on every vertical span; cores 1 and 3 follow while wb_ready is held low
+    $display("vertical window: 512x512 in a 4x1 grid, cores 1 and 3 start late, wb_ready low for 600 cycles");
+    p = add_picture(grid_4x1(1, 512, 512), default_profile(seed + 2), PICTURE_ACTIVE);
+    start = cycle;
+    for (int core = 0; core < 4; core++) begin
+      queue_config(core, p, 0);
+      plan_core(pictures[p], core, ORDER_INTERLEAVE);
+      foreach (planned_segments[i])
+        queue_side(core, p, planned_segments[i], planned_sides[i], (core % 2 == 0) ? 0 : start + 700);
+    end
+    hold_from = start + 650;
+    hold_to = start + 1250;
+    wait_finished(30000);
+    $display("vertical window: first sides led the oldest unpaired segment by up to %0d segments",
+             window_lead_worst);
+    if (window_lead_worst < VERTICAL_WINDOW - 1)
+      error($sformatf("vertical window: the early sides reached only %0d segments ahead", window_lead_worst));
+
     $display("wb_ready drops: 25%% single cycles and bursts of 4 to 40 cycles");
-    p = add_picture(grid_2x2(1, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(2, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
     queue_picture(p, ORDER_RANDOM, 0);
-    p = add_picture(grid_4x1(2, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    p = add_picture(grid_4x1(3, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(60000);
   endtask
@@ -1175,9 +1297,9 @@ module dbf_stitcher_tb;
     picture_config_t stand_in_config = grid_2x2(c.pic, 128, 64, 64, 32);
     picture_model stand_in = new(stand_in_config, default_profile(seed));
     int p = add_picture(c, default_profile(seed), PICTURE_REFUSED);
-    expect_error(code, c.pic, -1);
     for (int core = 0; core < 4; core++)
       if (pictures[p].owns_region(core)) begin
+        expect_error(code, c.pic, core);
         queue_config(core, p, 0);
         queue_discarded(core, stand_in, 3);
       end
@@ -1210,32 +1332,37 @@ module dbf_stitcher_tb;
     p = add_picture(grid_4x1(4, 256, 64), default_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
 
+    // A full-height column beside stacked regions, then a good 3x2 tile picture
+    queue_refused(column_beside_stack(5, 384, 128), 3);
+    p = add_picture(tiles_3x2(6, 384, 128, 0), default_profile(seed + 5), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
     // A boundary off the 16-sample grid
-    c = empty_config(5, 128, 64);
+    c = empty_config(7, 128, 64);
     set_region(c, 0, 0, 0, 0, 40, 64);
     set_region(c, 1, 1, 40, 0, 128, 64);
     queue_refused(c, 3);
 
     // One region: done as soon as its configuration is in
-    c = empty_config(6, 128, 64);
+    c = empty_config(8, 128, 64);
     set_region(c, 0, 2, 0, 0, 128, 64);
     p = add_picture(c, default_profile(seed + 2), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
 
     // Regions that leave a gap
-    c = empty_config(7, 128, 64);
+    c = empty_config(9, 128, 64);
     set_region(c, 0, 0, 0, 0, 64, 64);
     set_region(c, 1, 1, 80, 0, 128, 64);
     queue_refused(c, 3);
-    p = add_picture(grid_2x2(8, 128, 64, 64, 32), default_profile(seed + 3), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(10, 128, 64, 64, 32), default_profile(seed + 3), PICTURE_ACTIVE);
     queue_picture(p, ORDER_RANDOM, 0);
 
     // Copies that differ in the Cb offset
-    c = empty_config(9, 128, 64);
+    c = empty_config(11, 128, 64);
     set_region(c, 0, 0, 0, 0, 64, 64);
     set_region(c, 1, 1, 64, 0, 128, 64);
     p = add_picture(c, default_profile(seed), PICTURE_REFUSED);
-    expect_error(2, 9, -1);
+    expect_error(2, 11, -1);
     stand_in = new(c, default_profile(seed));
     queue_config(0, p, 0);
     queue_discarded(0, stand_in, 4);
@@ -1247,9 +1374,9 @@ module dbf_stitcher_tb;
     // A good picture with a stray side and format faults on every port
     foreach (base[n])
       base[n] = port_queue[n].size() + 2;
-    p = add_picture(grid_2x2(10, 128, 64, 64, 32), default_profile(seed + 4), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(12, 128, 64, 64, 32), default_profile(seed + 4), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
-    c = grid_2x2(10, 128, 64, 32, 32);
+    c = grid_2x2(12, 128, 64, 32, 32);
     stand_in = new(c, default_profile(seed));
 
     // Port 0: a vertical side at a column where no boundary lies
@@ -1468,10 +1595,10 @@ module dbf_stitcher_tb;
     wait_finished(30000);
   endtask
 
-  // Several horizontal boundaries over one column, and T junctions of both kinds
+  // Several horizontal boundaries over one column, and T junctions pointing up and down
   task automatic test_slices_tiles();
     int p;
-    $display("four full-width slices, then 3x2 tiles in four regions with T junctions");
+    $display("four full-width slices, then two bands of 3x2 tiles and their mirror, crossing sides first and last");
     p = add_picture(slices_1x4(1, 256, 256), default_profile(seed), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
     p = add_picture(tiles_3x2(2, 384, 128, 0), default_profile(seed + 1), PICTURE_ACTIVE);
@@ -1604,6 +1731,8 @@ module dbf_stitcher_tb;
     last_activity = cycle;
     run_test(test_name);
     check_complete();
+    $display("chroma beats: held at most %0d cycles of wb_ready after their first slot's luma beat, %0d between region quadrants",
+             chroma_hold_worst, chroma_between_quadrants);
     if (errors > 0)
       $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
     else
