@@ -24,7 +24,7 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Serious
      - ``wb_ready`` drives the load enable of the write-back register and its skid buffer directly, a
        stated exception to the pin-register rule, with 470 ps for its buffer tree.
-     - ``test=wb_drops``; port timing at sign-off
+     - ``test=ready_drops``; port timing at sign-off
    * - 2
      - A crossing region changes 60 luma and up to 24 chroma samples, which overflows a two-beat format
        for each segment. At 500 segments each 1,000 cycles the port then has no spare beat.
@@ -72,7 +72,7 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Serious
      - The configuration carries the Cb and Cr QP offsets, and QpC and tC are derived for each component.
        Each record carries its slice's offsets, and those of the Q side are used.
-     - ``test=chroma_offsets``; the model's own check of the Cr case
+     - ``test=qp_offsets``; the model's own check of the Cr case
    * - 8
      - 2x2 grid, corner at (1920, 1088). Core 1 sends its side of horizontal segment 480, a crossing
        segment whose pass waits for vertical segment 271, before its side of 271. The second side waits
@@ -80,7 +80,7 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Serious
      - The second side of a crossing segment at a crossing point is accepted at once. Its record is kept
        beside the crossing buffer and its strip is dropped. Cores may interleave spans in any order.
-     - ``test=corner_orders``, both orders on every core
+     - ``test=corner_order``, both orders on every core
    * - 9
      - One region buffer for each slot. At full load a region's crossing passes get only every other E1
        slot, and the next vertical result overwrites rows ``8j-4`` to ``8j-1`` before the second crossing
@@ -89,7 +89,7 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Two half-region buffers for each slot, used by alternate regions. The completing vertical pass's
        half is forwarded from E4, and the tracker holds a read that would overwrite a half with a crossing
        pass still queued.
-     - Testbench assertion on every region buffer; ``test=workload`` and ``test=grid4x1_two_pictures``
+     - Testbench assertion on every region buffer; ``test=workload`` and ``test=two_pictures``
        against the model
    * - 10
      - The region buffers (about 5,000 flops) on the west side leave 10,380 flops west and 4,620 east, so
@@ -103,7 +103,7 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Minor
      - Every owner sends the configuration ahead of its own data, and the copies must agree. The next
        picture's spans wait for free slots instead of being refused.
-     - ``test=grid4x1_two_pictures`` (cores at different speeds); ``test=refused`` (copies that differ)
+     - ``test=two_pictures`` (cores at different speeds); ``test=refused`` (copies that differ)
    * - 12
      - About 2,000 macro inputs need 50 ps of hold at every corner, about 10,000 hold buffers if the macros
        are clocked with the registers. IR drop with one source point for each bump was estimated at about
@@ -118,20 +118,20 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Serious
      - Accepted. Each column serves its boundaries one at a time, top to bottom in picture order, and the
        early side of a lower boundary is held by ``ready`` until the column is free.
-     - ``test=slices_tjunction``
+     - ``test=slices_tiles``
    * - 14
      - Two slices of one picture, one allowing filtering across slices and one not. A single flag for the
        picture filters or skips the wrong edges.
      - Serious
      - Each record carries ``cross_ok``, set by the core from its slice, and the Q side's is used.
-     - ``test=chroma_offsets`` (per-slice ``cross_ok``)
+     - ``test=qp_offsets`` (per-slice ``cross_ok``)
    * - 15
      - T junction. One half of the crossing region has no vertical span, so neither a vertical side nor a
        vertical result supplies it.
      - Serious
      - That half comes from the horizontal strips of the region that contains it, kept in the crossing
        buffer.
-     - ``test=slices_tjunction``
+     - ``test=slices_tiles``
    * - 16
      - One side of a vertical span runs ahead while the write-back port stalls. If the 64-segment window
        follows the segments received on both sides, a paired segment still waiting for its read has its
@@ -139,7 +139,7 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Serious
      - The window follows the oldest unread segment of the slot, so a side is held until the address it
        would write has been read.
-     - ``test=wb_drops``, with ``wb_ready`` held low while one side of a vertical span runs 64 segments
+     - ``test=ready_drops``, with ``wb_ready`` held low while one side of a vertical span runs 64 segments
        ahead
    * - 17
      - Reset with the cores out of step. One core restarts with a new picture while another is still
@@ -154,11 +154,24 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
        stalled ``wb_ready``. The frame store is read before the samples are written.
      - Serious
      - The done tag travels with the span's last beat, and the event is made when that beat is accepted.
-     - ``test=done_after_stall``
+     - ``test=last_beat_hold``
    * - 19
-     - Two regions stacked on the left of one full-height region. The right crossing segment at their
-       crossing point lies inside one region and belongs to no horizontal span, so no side carries its
-       parameters.
-     - Open
-     - Open. Such layouts are refused until a way to describe that segment is settled.
-     - Open
+     - Two regions stacked beside one region of the full height. The crossing segment on the tall region's
+       side lies inside that region and belongs to no horizontal span, so no side carries its parameters.
+     - Serious
+     - Refused with code 3. The rule is in the specification; supporting the layout is an open item.
+     - ``test=refused`` (column beside a stack)
+   * - 20
+     - Found by the message model. A core between two horizontal spans sends its lower span's side of a
+       column first while the column still serves the upper span. Its side is held, and its own upper side
+       waits behind it.
+     - Serious
+     - The specification requires the upper span's side of a column first, which top-to-bottom decoding
+       gives.
+     - ``make model`` (message model); ``test=slices_tiles`` sends the order required
+   * - 21
+     - Found by the pipeline model. Lower vertical passes of two spans issued one cycle apart want the
+       engine's first stage for two crossing passes in one cycle.
+     - Serious
+     - The tracker issues a lower pass only when both of its crossing cycles are free.
+     - ``make model`` (pipeline model, at 8 credits); assertion in the engine on both inputs valid
