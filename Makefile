@@ -40,3 +40,14 @@ ci: lint unit bench own-checks-selftest flow-checks early
 
 clean:
 	rm -rf build/*
+
+# Bump feed points of the power check, from the floorplan
+.PHONY: bumps
+bumps: $(floorplan_stamp)
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/reports/bumps.tsv signoff/dbf_stitcher.bumps.toml
+	sed -i 's#from $(FLOW_BUILD)/#from build/flow/#' signoff/dbf_stitcher.bumps.toml
+
+# Every result from a clean checkout, the whole sign-off run and the own checks
+signoff: eco views image bumps
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full; \
+		status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status || $$? ))

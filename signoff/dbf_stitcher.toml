@@ -1,6 +1,6 @@
 # Sign-off of the stitcher
 
-include = "signoff/dbf_stitcher.limits.toml"
+include = ["signoff/dbf_stitcher.limits.toml", "signoff/dbf_stitcher.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -38,3 +38,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n is asynchronous to clk and enters the three-flop reset synchronizer"
+
+# Power from the workload run's steady window
+[power]
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
