@@ -74,7 +74,7 @@ views: $(eco_stamp)
 # Draw the placed layout for the run records
 image: $(eco_stamp)
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_IMAGE=$(FLOW_BUILD)/final.png \
-		openroad -no_init -no_splash -exit -gui flow/image.tcl > $(LOGS)/image.log 2>&1 \
+		openroad -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
 		|| { tail -20 $(LOGS)/image.log; echo "image: failed"; exit 1; }
 	@echo "image: $(FLOW_BUILD)/final.png"
 
