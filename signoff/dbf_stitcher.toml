@@ -4,9 +4,15 @@ include = ["signoff/dbf_stitcher.limits.toml", "signoff/dbf_stitcher.bumps.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# Zero bits of the write-back word
+[[allow]]
+what = "constant_output"
+names = ["wb_data[24*]", "wb_data[25*]"]
+reason = "wb_data bits 255 to 240 are specified as 0: a beat carries 24 samples of 10 bits"
 
 # Modes
 [[mode]]
