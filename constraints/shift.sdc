@@ -13,8 +13,5 @@ set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Functional ports
-# The tester drives and samples the functional ports at its own slow timing in a scan test, and
-# the functional mode times them at speed.
-set_false_path -from [concat $ingress_inputs [get_ports wb_ready]]
-# The functional outputs are timed at speed in the functional mode, as above.
-set_false_path -to [concat $ingress_outputs $writeback_outputs $done_outputs]
+# They keep their functional budgets, which a 10 ns period meets with room, so that no input of this
+# mode is left untimed and taken for an asynchronous one.
