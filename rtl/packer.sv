@@ -198,8 +198,12 @@ module packer
 
   always_comb begin
     merged_beat = chroma_beat;
-    merged_beat.mask[merge_count] = 1'b1;
-    merged_beat.data[SLOT_BITS*merge_count +: SLOT_BITS] = new_slot;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (merge_count == 2'(slot)) begin
+        merged_beat.mask[slot] = 1'b1;
+        merged_beat.data[SLOT_BITS*slot +: SLOT_BITS] = new_slot;
+      end
+    end
     if (result.tag.done0.valid) begin
       merged_beat.done0 = result.tag.done0;
     end
