@@ -189,8 +189,8 @@ module boundary_tracker
     if (~active[current]) begin
       waiting_spans = 3'd3;
     end
-    allocate_ok_next[current] = allocate_any_next;
-    allocate_ok_next[~current] = free_slots > waiting_spans;
+    allocate_ok_next[0] = current ? free_slots > waiting_spans : allocate_any_next;
+    allocate_ok_next[1] = current ? allocate_any_next : free_slots > waiting_spans;
   end
 
   always_ff @(posedge clk) begin
