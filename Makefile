@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 help:
 	@echo "make lint        lint the RTL"
 	@echo "make unit        unit benches of the engine, the write-back path and the model"
-	@echo "make bench       top-level bench and mutants through the sign-off command"
+	@echo "make bench       top-level bench, coverage and mutants through the sign-off command"
 	@echo "make synth ... finish, eco   layout stages (flow/flow.mk)"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every result from a clean checkout, the sign-off run and the own checks"
@@ -33,7 +33,7 @@ unit:
 
 # Top-level bench through the sign-off command
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Constraints and taps on the stitched placement
 early: $(stitch_stamp)
