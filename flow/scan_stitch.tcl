@@ -173,8 +173,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
         set previous [output_net [[lindex $loads 0] getInst] Y]
     } elseif {[llength $loads] == 0} {
-        set previous [new_net "scan_in_buffered\[$chain\]"]
-        add_buffer "scan_in_buffer\[$chain\]" $port_net $previous {*}[port_location $in_port]
+        set previous [new_net "scan_in_buffered_$chain"]
+        add_buffer "scan_in_buffer_$chain" $port_net $previous {*}[port_location $in_port]
     } else {
         error "$in_port already drives [llength $loads] pins"
     }
