@@ -67,8 +67,9 @@ stitcher uses the Q side's slice fields, as HEVC uses those of the slice that ho
 * For a horizontal span you send your four luma rows and two chroma rows next to the boundary, after your
   own vertical edges have been filtered, left to right in segments of four luma columns.
 
-You may interleave the sides of your different spans in any order. Within one span the order above is
-fixed.
+You may interleave the sides of your different spans in any order, except that a region between two
+horizontal spans must send a column's upper span side before its lower span side. Within one span the
+order above is fixed.
 
 Crossing segments
 ~~~~~~~~~~~~~~~~~
@@ -107,7 +108,7 @@ One region covering the picture                    Accepted; the picture is done
 A core owning two regions                          Refused (code 3)
 Overlap, gap, region outside the picture, or an    Refused (code 3)
 edge off the 16-sample grid
-A crossing segment that belongs to no horizontal   Refused for now (open item)
+A crossing segment that belongs to no horizontal   Refused (code 3); support is an open item
 span, for example two regions stacked on the left
 of one full-height region
 Copies of the configuration that differ            Refused (code 2)
@@ -484,7 +485,24 @@ Scan chain length                  15,000 / 8                                   
 ``wb_ready`` inside the block      1,000 - 500 - 30 ps, to about 290 load enables             470 ps
 =================================  ========================================================  ================
 
-The wall leaves about 40 um of the width free, split between the north-west and north-east corners beside
+The first synthesis and floorplan replace the estimates as follows (run records, first full pass). The
+flop count is higher than planned because the region half-buffers, the write-back queue and the ingress
+skid buffers are held in flops.
+
+=================================  ==============================
+Quantity                           Measured
+=================================  ==============================
+Standard cells after synthesis     92,603 (``LINES`` = 4)
+Flops after the scan swap          24,575
+Cells after scan                   16,212 um2
+Core                               326.592 x 204.120 um
+Die                                328.752 x 206.280 um
+Core area                          66,664 um2
+Die area                           67,814 um2
+Utilization at the floorplan       55.9%, 56.3% with the taps
+=================================  ==============================
+
+With the estimated outline, the wall leaves about 40 um of the width free, split between the north-west and north-east corners beside
 the ingress ports. The 12.4 um between the wall and the vertical group is the narrowest gap in the core.
 Cells may be placed there, and the signals between the two groups cross it on M5 to M7.
 
