@@ -15,12 +15,17 @@ foreach corner {slow fast} {
 read_constraints
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+
+# Keep a hold margin of 3 ps over this extraction
+# The sign-off extraction gave up to 1.6 ps less hold slack at the fast corner than this one, on scan links
+# between gated clock branches, so a layout that only just meets hold here can fail there.
+set hold_margin 3.0
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limit violations" $setup_slack $hold_slack $limit_violations]
 
 # Keep the finished layout where nothing fails
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $limit_violations == 0} {
     puts "eco: nothing to repair"
     save_stage
     exit
@@ -41,8 +46,7 @@ proc net_pins {} {
 }
 
 # Repair on the extracted wires, with new and moved nets on global routes
-# Hold repair may use the kit's delay cells, as in the route stage. Its margin lies just under zero, so that
-# it mends the endpoints that fail and leaves alone the thousands that meet hold narrowly.
+# Hold repair may use the kit's delay cells, as in the route stage.
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
@@ -50,7 +54,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin -0.01
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
