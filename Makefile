@@ -22,6 +22,7 @@ include model/murphi/model.mk
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -f rtl/files.f tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.sv --top-module dbf_stitcher
 	@echo "lint: combinational loops"
+	@mkdir -p build
 	@yosys -q -p "read_verilog -sv -lib tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.sv; read_slang --top dbf_stitcher -Irtl $$(tr '\n' ' ' < rtl/files.f); proc; flatten; opt_clean; check -assert" > build/lint_loops.log 2>&1 \
 		|| { grep -i -A3 "loop" build/lint_loops.log | head -20; echo "lint: a combinational loop or another structural fault"; exit 1; }
 

@@ -3,7 +3,7 @@
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/dbf_build/engine}
+build=${BUILD_DIR:-$repo/build/engine}
 seeds=${SEEDS:-"1 2 3"}
 segments=${SEGMENTS:-4000}
 mkdir -p "$build"
