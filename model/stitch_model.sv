@@ -44,6 +44,8 @@ package stitch_model;
     int cross_off_per_64;
     int offset_range;
     int texture_per_8;
+    int shared_motion_per_16;
+    int ripple_per_8;
   } source_profile_t;
 
   function automatic source_profile_t default_profile(int seed);
@@ -58,6 +60,8 @@ package stitch_model;
     profile.cross_off_per_64 = 4;
     profile.offset_range = 3;
     profile.texture_per_8 = 1;
+    profile.shared_motion_per_16 = 0;
+    profile.ripple_per_8 = 0;
     return profile;
   endfunction
 
@@ -101,6 +105,12 @@ package stitch_model;
       noise = pick(sample_hash, -2, 2);
     else
       noise = 0;
+
+    // Lift the second sample from each block edge in the first line of a segment. That line's gradient sum is
+    // then large while its ends stay flat, which puts the strong filter decision near its threshold.
+    if (component == COMPONENT_LUMA && int'((block_hash >> 17) % 8) < profile.ripple_per_8
+        && (((x % 8 == 1 || x % 8 == 6) && y % 4 == 0) || ((y % 8 == 1 || y % 8 == 6) && x % 4 == 0)))
+      level = level + pick(block_hash >> 20, 60, 84);
 
     // Put a few blocks at the ends of the range to reach the clipping
     case ((block_hash >> 12) % 32)
@@ -411,6 +421,10 @@ package stitch_model;
       int unsigned area_hash;
       int unsigned slice_hash;
       int deltas[10] = '{0, 0, 0, 1, -2, 3, -4, 4, 8, -8};
+      int bases[8] = '{0, -1, 5, -40, 300, -2000, 16400, -20000};
+      int near[8] = '{0, 0, 1, -1, 3, -3, 4, -2};
+      int unsigned share_hash;
+      int swap;
       int base_x;
       int base_y;
 
@@ -445,6 +459,32 @@ package stitch_model;
         r.mv_l0_y = base_y + deltas[(value_hash >> 12) % 10];
         r.mv_l1_x = -base_x + deltas[(value_hash >> 16) % 10];
         r.mv_l1_y = base_y + deltas[(value_hash >> 20) % 10];
+
+        // Take the motion of a diagonal band, so that the blocks on both sides of an edge often match
+        if (int'((mode_hash >> 24) % 16) < profile.shared_motion_per_16) begin
+          share_hash = hash(profile.seed, cfg.pic, 17, (x + y) / 32, 0);
+          r.pred_l0 = share_hash % 4 != 1;
+          r.pred_l1 = share_hash % 4 != 0;
+          r.ref_l0 = int'((share_hash >> 2) % 4);
+          r.ref_l1 = ((share_hash >> 4) % 2 == 1) ? r.ref_l0 : int'((share_hash >> 5) % 4);
+          r.mv_l0_x = bases[(share_hash >> 8) % 8] + near[(value_hash >> 8) % 8];
+          r.mv_l0_y = bases[(share_hash >> 11) % 8] + near[(value_hash >> 12) % 8];
+          r.mv_l1_x = bases[(share_hash >> 14) % 8] + near[(value_hash >> 16) % 8];
+          r.mv_l1_y = bases[(share_hash >> 17) % 8] + near[(value_hash >> 20) % 8];
+
+          // Swap the lists of some blocks, so that the pictures match across lists
+          if (r.pred_l0 && r.pred_l1 && (value_hash >> 24) % 4 == 0) begin
+            swap = r.ref_l0;
+            r.ref_l0 = r.ref_l1;
+            r.ref_l1 = swap;
+            swap = r.mv_l0_x;
+            r.mv_l0_x = r.mv_l1_x;
+            r.mv_l1_x = swap;
+            swap = r.mv_l0_y;
+            r.mv_l0_y = r.mv_l1_y;
+            r.mv_l1_y = swap;
+          end
+        end
       end
       return r;
     endfunction

@@ -177,8 +177,16 @@ module dbf_stitcher_tb;
   int luma_sequence [int];
   int luma_ready_mark [int];
   int chroma_hold_worst = 0;
+  bit ready_dropped = 0;
+  bit expect_merges = 0;
+  bit valid_before = 0;
+  bit luma_after_idle [int];
+  int chroma_beat_picture [$];
+  int chroma_beat_first [$];
+  int chroma_beat_last [$];
+  int chroma_beat_slots [$];
   int chroma_between_quadrants = 0;
-  int window_lead_worst = 0;
+  int window_lead_worst [2] = '{0, 0};
   int planned_segments [$];
   bit planned_sides [$];
 
@@ -339,6 +347,34 @@ module dbf_stitcher_tb;
     set_region(c, 2, 2, c1, r1, c2, height);
     set_region(c, 3, 3, c2, r1, width, height);
     return c;
+  endfunction
+
+  // Inter blocks, mostly uncoded, that share their motion along diagonal bands: bS often comes from the vectors
+  function automatic source_profile_t motion_profile(int seed);
+    source_profile_t profile = default_profile(seed);
+    profile.qp_low = 30;
+    profile.qp_high = 45;
+    profile.intra_per_16 = 1;
+    profile.coded_per_16 = 1;
+    profile.bypass_per_64 = 0;
+    profile.disabled_per_64 = 0;
+    profile.cross_off_per_64 = 0;
+    profile.shared_motion_per_16 = 14;
+    return profile;
+  endfunction
+
+  // Noisy and rippled blocks at the top of the QP range, so that the gradient sums reach the beta threshold
+  function automatic source_profile_t texture_profile(int seed);
+    source_profile_t profile = default_profile(seed);
+    profile.qp_low = 44;
+    profile.qp_high = 51;
+    profile.intra_per_16 = 8;
+    profile.offset_range = 6;
+    profile.disabled_per_64 = 0;
+    profile.cross_off_per_64 = 0;
+    profile.texture_per_8 = 3;
+    profile.ripple_per_8 = 4;
+    return profile;
   endfunction
 
   // Register a picture that the bench expects to complete, or to be refused
@@ -555,8 +591,8 @@ module dbf_stitcher_tb;
            && m.segments[span.first_segment + paired].side_cycle[1] >= 0)
       paired++;
     lead = segment - span.first_segment - paired;
-    if (lead > window_lead_worst)
-      window_lead_worst = lead;
+    if (lead > window_lead_worst[side])
+      window_lead_worst[side] = lead;
     if (lead > VERTICAL_WINDOW)
       error($sformatf("port %0d: side of vertical segment (%0d, %0d) of picture %0d taken %0d segments ahead of the oldest unpaired one",
                       port, m.segments[segment].x, m.segments[segment].y, m.cfg.pic, lead));
@@ -691,6 +727,8 @@ module dbf_stitcher_tb;
     previous_beat = beat;
     if (wb_ready === 1'b1)
       ready_high_cycles++;
+    else if (!near_reset(cycle))
+      ready_dropped = 1;
     if (wb_valid === 1'b1 && wb_ready === 1'b1) begin
       beats_accepted++;
       last_activity = cycle;
@@ -698,6 +736,7 @@ module dbf_stitcher_tb;
       held_this_beat = 0;
       take_beat();
     end
+    valid_before = wb_valid === 1'b1;
   endfunction
 
   function automatic void take_beat();
@@ -786,6 +825,7 @@ module dbf_stitcher_tb;
         unit_written(p, u);
         luma_sequence[(p << 20) | u] = luma_beats;
         luma_ready_mark[(p << 20) | u] = ready_high_cycles;
+        luma_after_idle[(p << 20) | u] = !valid_before;
         luma_beats++;
       end
       2'd2: begin
@@ -838,6 +878,12 @@ module dbf_stitcher_tb;
                 write_sample(p, COMPONENT_CB + component, xs / 2 + c, yb / 2 - 1 + r,
                              int'(wb_data[10 * (8 * t + 4 * component + 2 * r + c) +: 10]), where);
           unit_written(p, u);
+        end
+        if (span >= 0 && wb_mask[0]) begin
+          chroma_beat_picture.push_back(p);
+          chroma_beat_first.push_back(find_unit(p, UNIT_LUMA, 4 * int'(wb_x), yb));
+          chroma_beat_last.push_back(previous_luma);
+          chroma_beat_slots.push_back(wb_mask[2] ? 3 : wb_mask[1] ? 2 : 1);
         end
       end
       default: error($sformatf("write-back beat of kind 3 at (%0d, %0d)", wb_x, wb_y));
@@ -998,8 +1044,54 @@ module dbf_stitcher_tb;
     wait_cycles(60);
   endtask
 
+  // With wb_ready always high, a luma beat that follows an idle cycle left the queue with no backlog, and any
+  // later beat waited at least as long. The chroma beat leaves in the fourth cycle after its first slot was
+  // filled, so the next segment of its span must join it when that segment's luma beat is taken at most two
+  // cycles after the first slot's, and the first slot's came after an idle cycle.
+  function automatic void check_chroma_merges();
+    int p;
+    int first;
+    int last;
+    int next;
+    int merged = 0;
+    int unmerged = 0;
+    if (ready_dropped) begin
+      $display("chroma merges: not checked, wb_ready fell in this run");
+      return;
+    end
+    foreach (chroma_beat_picture[i]) begin
+      p = chroma_beat_picture[i];
+      first = chroma_beat_first[i];
+      last = chroma_beat_last[i];
+      if (picture_state[p] != PICTURE_DONE || first < 0 || last < 0)
+        continue;
+      if (chroma_beat_slots[i] > 1)
+        merged++;
+      if (chroma_beat_slots[i] == 3)
+        continue;
+      next = find_unit(p, UNIT_LUMA, pictures[p].units[last].x + 4, pictures[p].units[last].y);
+      if (next < 0 || pictures[p].units[next].spans[0] != pictures[p].units[last].spans[0])
+        continue;
+      if (!luma_sequence.exists((p << 20) | next) || !luma_sequence.exists((p << 20) | first)
+          || !luma_after_idle[(p << 20) | first])
+        continue;
+      unmerged++;
+      if (luma_sequence[(p << 20) | next] == luma_sequence[(p << 20) | last] + 1
+          && luma_ready_mark[(p << 20) | next] - luma_ready_mark[(p << 20) | first] <= 2)
+        error($sformatf("chroma beat (%0d, %0d) of picture %0d left with %0d slots, but the luma beat of the next segment came %0d cycles after its first slot's",
+                        pictures[p].units[first].x, pictures[p].units[first].y, pictures[p].cfg.pic,
+                        chroma_beat_slots[i],
+                        luma_ready_mark[(p << 20) | next] - luma_ready_mark[(p << 20) | first]));
+    end
+    $display("chroma merges: %0d beats of several slots, %0d beats closed before a later segment of their span",
+             merged, unmerged);
+    if (expect_merges && merged == 0)
+      error("chroma merges: no chroma beat held more than one slot");
+  endfunction
+
   function automatic void check_complete();
     check_picture_window();
+    check_chroma_merges();
     foreach (pictures[p])
       if (picture_state[p] == PICTURE_DONE && picture_done_cycle[p] >= 0) begin
         if (pictures[p].written.size() != pictures[p].expected.size())
@@ -1130,6 +1222,7 @@ module dbf_stitcher_tb;
     int p = add_picture(grid_2x2(1, 3840, 2160, 1920, 1088), default_profile(seed), PICTURE_ACTIVE);
     $display("workload: 3840x2160 in a 2x2 grid, %0d segments, cores interleave their spans",
              pictures[p].segments.size());
+    expect_merges = 1;
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(40000);
     report_throughput(p);
@@ -1244,28 +1337,36 @@ module dbf_stitcher_tb;
     ready_mode = READY_RANDOM;
     drop_per_100 = 25;
 
-    // Cores 0 and 2 run ahead on every vertical span; cores 1 and 3 follow while wb_ready is held low
-    $display("vertical window: 512x512 in a 4x1 grid, cores 1 and 3 start late, wb_ready low for 600 cycles");
-    p = add_picture(grid_4x1(1, 512, 512), default_profile(seed + 2), PICTURE_ACTIVE);
-    start = cycle;
-    for (int core = 0; core < 4; core++) begin
-      queue_config(core, p, 0);
-      plan_core(pictures[p], core, ORDER_INTERLEAVE);
-      foreach (planned_segments[i])
-        queue_side(core, p, planned_segments[i], planned_sides[i], (core % 2 == 0) ? 0 : start + 700);
+    // Half of the cores run ahead on every vertical span while the others start late and wb_ready is held low:
+    // cores 0 and 2 in the first picture, cores 1 and 3 in the second, so that every span meets the window on
+    // its P side in one picture entry and on its Q side in the other. An early core sends its spans one after
+    // the other, so that each side meets the window alone rather than behind its other span's side.
+    for (int turn = 0; turn < 2; turn++) begin
+      $display("vertical window: 512x512 in a 4x1 grid, cores %0d and %0d start late, wb_ready low for 600 cycles",
+               1 - turn, 3 - turn);
+      p = add_picture(grid_4x1(1 + turn, 512, 512), default_profile(seed + 2 + turn), PICTURE_ACTIVE);
+      start = cycle;
+      for (int core = 0; core < 4; core++) begin
+        queue_config(core, p, 0);
+        plan_core(pictures[p], core, (core % 2 == turn) ? ORDER_VERTICAL_FIRST : ORDER_INTERLEAVE);
+        foreach (planned_segments[i])
+          queue_side(core, p, planned_segments[i], planned_sides[i], (core % 2 == turn) ? 0 : start + 700);
+      end
+      hold_from = start + 650;
+      hold_to = start + 1250;
+      wait_finished(30000);
     end
-    hold_from = start + 650;
-    hold_to = start + 1250;
-    wait_finished(30000);
-    $display("vertical window: first sides led the oldest unpaired segment by up to %0d segments",
-             window_lead_worst);
-    if (window_lead_worst < VERTICAL_WINDOW - 1)
-      error($sformatf("vertical window: the early sides reached only %0d segments ahead", window_lead_worst));
+    $display("vertical window: first sides led the oldest unpaired segment by up to %0d (P) and %0d (Q) segments",
+             window_lead_worst[0], window_lead_worst[1]);
+    for (int side = 0; side < 2; side++)
+      if (window_lead_worst[side] < VERTICAL_WINDOW - 1)
+        error($sformatf("vertical window: the early %s sides reached only %0d segments ahead", side ? "Q" : "P",
+                        window_lead_worst[side]));
 
     $display("wb_ready drops: 25%% single cycles and bursts of 4 to 40 cycles");
-    p = add_picture(grid_2x2(2, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(3, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
     queue_picture(p, ORDER_RANDOM, 0);
-    p = add_picture(grid_4x1(3, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    p = add_picture(grid_4x1(4, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(60000);
   endtask
@@ -1413,6 +1514,41 @@ module dbf_stitcher_tb;
     b.kind = 2'd2;
     port_queue[3].insert(base[3] + 3 * 5, b);
 
+    // A region that reaches past the right edge of the picture
+    c = empty_config(13, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 144, 64);
+    queue_refused(c, 3);
+    p = add_picture(grid_2x2(14, 128, 64, 64, 32), default_profile(seed + 6), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+
+    // A horizontal boundary off the 16-sample grid
+    c = empty_config(15, 128, 64);
+    set_region(c, 0, 0, 0, 0, 128, 24);
+    set_region(c, 1, 1, 0, 24, 128, 64);
+    queue_refused(c, 3);
+    p = add_picture(slices_1x4(0, 128, 64), default_profile(seed + 7), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
+    // Let the first pictures finish before their numbers come round again
+    wait_finished(30000);
+
+    // A region of no width or height in the corner
+    c = empty_config(1, 128, 64);
+    set_region(c, 0, 0, 0, 0, 128, 32);
+    set_region(c, 1, 1, 0, 32, 128, 64);
+    set_region(c, 2, 2, 0, 0, 0, 0);
+    queue_refused(c, 3);
+
+    // A left edge off the grid that overlaps its neighbour
+    c = empty_config(2, 128, 64);
+    set_region(c, 0, 3, 0, 0, 64, 64);
+    set_region(c, 1, 0, 56, 0, 128, 64);
+    queue_refused(c, 3);
+
+    p = add_picture(grid_4x1(3, 256, 64), default_profile(seed + 8), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+
     wait_finished(30000);
   endtask
 
@@ -1440,9 +1576,9 @@ module dbf_stitcher_tb;
     $display("tile corner: crossing sides first, vertical sides first, and mixed, on every core");
     p = add_picture(grid_2x2(1, 256, 128, 128, 64), default_profile(seed), PICTURE_ACTIVE);
     queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
-    p = add_picture(grid_2x2(2, 256, 128, 128, 64), default_profile(seed + 1), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(2, 256, 128, 128, 64), motion_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_VERTICAL_FIRST, 0);
-    p = add_picture(grid_2x2(3, 256, 128, 128, 64), default_profile(seed + 2), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(3, 256, 128, 128, 64), motion_profile(seed + 2), PICTURE_ACTIVE);
     queue_core(p, 0, ORDER_HORIZONTAL_FIRST, 0);
     queue_core(p, 1, ORDER_VERTICAL_FIRST, 0);
     queue_core(p, 2, ORDER_VERTICAL_FIRST, 0);
@@ -1495,8 +1631,29 @@ module dbf_stitcher_tb;
     p = add_picture(c, profile, PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
 
-    // Tile boundaries not filtered across; edges inside a region still are
+    // Negative QpY on stored sides of both directions
     c = grid_2x2(4, 256, 128, 128, 64);
+    profile.seed = seed + 4;
+    profile.qp_low = -12;
+    profile.qp_high = 12;
+    profile.intra_per_16 = 12;
+    profile.cross_off_per_64 = 0;
+    profile.disabled_per_64 = 0;
+    profile.offset_range = 6;
+    p = add_picture(c, profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+    profile.seed = seed + 5;
+    profile.qp_low = -12;
+    profile.qp_high = 51;
+    p = add_picture(grid_2x2(5, 256, 128, 128, 64), profile, PICTURE_ACTIVE);
+    queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
+
+    // Noisy blocks at high QP
+    p = add_picture(grid_2x2(6, 256, 128, 128, 64), texture_profile(seed + 6), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+
+    // Tile boundaries not filtered across; edges inside a region still are
+    c = grid_2x2(7, 256, 128, 128, 64);
     c.across_tiles = 0;
     p = add_picture(c, default_profile(seed + 3), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
@@ -1599,15 +1756,16 @@ module dbf_stitcher_tb;
   task automatic test_slices_tiles();
     int p;
     $display("four full-width slices, then two bands of 3x2 tiles and their mirror, crossing sides first and last");
-    p = add_picture(slices_1x4(1, 256, 256), default_profile(seed), PICTURE_ACTIVE);
+    expect_merges = 1;
+    p = add_picture(slices_1x4(1, 256, 256), motion_profile(seed), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
     p = add_picture(tiles_3x2(2, 384, 128, 0), default_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
     p = add_picture(tiles_3x2(3, 384, 128, 0), default_profile(seed + 2), PICTURE_ACTIVE);
     queue_picture(p, ORDER_VERTICAL_FIRST, 0);
-    p = add_picture(tiles_3x2(4, 384, 128, 1), default_profile(seed + 3), PICTURE_ACTIVE);
+    p = add_picture(tiles_3x2(4, 384, 128, 1), motion_profile(seed + 3), PICTURE_ACTIVE);
     queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
-    p = add_picture(tiles_3x2(5, 384, 128, 1), default_profile(seed + 4), PICTURE_ACTIVE);
+    p = add_picture(tiles_3x2(5, 384, 128, 1), texture_profile(seed + 4), PICTURE_ACTIVE);
     queue_picture(p, ORDER_VERTICAL_FIRST, 0);
     wait_finished(40000);
   endtask
