@@ -209,7 +209,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
         remove_ties $port_net
-        add_buffer "scan_out_buffer\[$chain\]" $previous $port_net {*}[port_location $out_port]
+        add_buffer "scan_out_buffer_$chain" $previous $port_net {*}[port_location $out_port]
     }
     lassign [port_location $out_port] x y
     incr wire_length [expr {abs($x - $last_x) + abs($y - $last_y)}]
