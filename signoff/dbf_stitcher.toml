@@ -14,6 +14,26 @@ what = "constant_output"
 names = ["wb_data[24*]", "wb_data[25*]"]
 reason = "wb_data bits 255 to 240 are specified as 0: a beat carries 24 samples of 10 bits"
 
+# Functional ports in scan shift
+# The specification gives their budgets for the functional mode only. The shift mode keeps the same
+# budgets, so that these ports stay synchronous inputs and outputs there and are timed, not cut.
+[[timing.port]]
+name = "in*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "done_*"
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
 # Modes
 [[mode]]
 name = "func"
