@@ -506,6 +506,13 @@ With the estimated outline, the wall leaves about 40 um of the width free, split
 the ingress ports. The 12.4 um between the wall and the vertical group is the narrowest gap in the core.
 Cells may be placed there, and the signals between the two groups cross it on M5 to M7.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 26b991e, the last RTL change that the first whole sign-off run called for.
+From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit
+message. The late change to the bypass rule is made as an ECO on the frozen design, not in this RTL.
+
 Verification
 ------------
 

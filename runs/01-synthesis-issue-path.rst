@@ -31,13 +31,13 @@ complete, and only a registered result enters the issue decision. A second path,
 synchronizer to ``wb_valid`` through an AND after the output register, missed by 22 ps and broke the
 rule that every output comes from a register; the second reset stage now clears that register itself.
 
-=================================  ============  ============
-Figure                             Before        After
-=================================  ============  ============
-Standard cells                     90,145        92,346
-Worst path, synthesis estimate     -437 ps       -38 ps
-Worst endpoint                     tracker match crossing input select into E1
-=================================  ============  ============
+=================================  ==============  ==================================
+Figure                             Before          After
+=================================  ==============  ==================================
+Standard cells                     90,145          92,346
+Worst path, synthesis estimate     -437 ps         -38 ps
+Worst endpoint                     tracker match   crossing input select into E1
+=================================  ==============  ==================================
 
 The remaining -38 ps path (the crossing input select in front of the engine's first stage) was left to
 placement, which met it (see the next records). ``LINES`` other than 4 is not implemented, so the count

@@ -8,7 +8,20 @@ Figures that rest on the macros' typical-only timing views are estimates. The ov
 global-routing gcell edges over the router's adjusted capacity; in every routed run all of them still had
 free tracks and detailed routing left no violation.
 
-@@TABLE@@
+========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
+Run                       Commit       Stage reached    WNS         TNS        Hold        Overflow            DRC         Area
+========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
+First synthesis           (before      synthesis        -437 ps     -382.6 ns  --          --                  --          34,855 um2
+                          a9dc9ae)                      estimate                                                           with macros
+First layout              (before      ECO, GDS         +6.0 ps     0          +1.8 ps     --                  0 router    39,827 um2
+                          a9dc9ae)
+First sign-off            58f8fef      sign-off         +5.4 ps     0          -34.8 ps    9,980 tracks on     0 router,   39,881 um2
+                                       (stopped after                          (shift,     9,493 edges         deck pass
+                                       slack)                                  sign-off)
+Frozen RTL sign-off       831109c      sign-off         +39.5 ps    0          +5.4 ps     5,402 tracks on     0 router,   40,100 um2
+                          (RTL                          (sign-off)             (sign-off)  5,196 edges         deck pass
+                          26b991e)
+========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
 -------
