@@ -1,0 +1,99 @@
+# dbf_stitcher: tile-boundary deblocking stitcher
+
+The stitcher filters the HEVC deblocking edges on the boundaries between the regions that the four cores
+of a 4K HEVC decoder decode. Each core deblocks its own interior and sends, on one of four 128-bit
+streams, the unfiltered samples on its side of every shared boundary with a parameter record for each
+four-sample segment. The stitcher pairs the two sides of each segment, filters the edge with the HEVC
+Main 10 rules, and returns the filtered samples on one 256-bit write-back stream. It is one flat ASAP7
+block on one clock at 1.0 GHz, with 17 SRAM macros.
+
+![Placed layout](runs/layout.png)
+
+The picture shows the final placement: the north wall of twelve horizontal-lane macros, the vertical
+group south-west of centre, ingress pins west and east, write-back pins south and event pins north.
+
+## Targets and results
+
+Measured on the layout that the flow builds from the frozen RTL (commit 26b991e) with the flow of commit
+831109c (configuration a72db99), in the whole sign-off run of runs/04-signoff.rst, unless the row says otherwise. Paths that
+touch the SRAM macros rest on their typical-only timing views, so those slacks are estimates.
+
+| target | limit | measured |
+| --- | --- | --- |
+| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +39.5 ps (`func`, SS); the shift mode has +894 ps |
+| Hold, every mode and corner | >= 0 | +5.4 ps (FF, both modes) |
+| Scan shift, `shift` | 100 MHz | timed in the same run, passes |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files; the sdc check passes in the early run |
+| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 500 in the steady window, 488 over the whole 3840x2160 picture |
+| Uncontended latency | 15 cycles | 15 (20 counted from each segment's own second side) |
+| Port budgets | ingress 400 ps, write-back 550/500 ps, events 500 ps | slack passes; the sdc check passes in the early run |
+| Outline | 1.6:1, 56% | core 326.592 x 204.120 um (1.6000:1), 55.9% after scan, 56.3% with taps |
+| Routing layers | signals M1 to M7 | signals on M2 to M7, grid on M1, M2, M5 to M9 |
+| SLVT share | at most 32% | 12.6% of 122,917 cells |
+| Static IR drop | 2% per rail | **missed**: VDD 2.68%, VSS 3.27% at the vertical group (estimate; in `signoff/pending`) |
+| Size | about 48,000 cells (ceiling 96,000) | 92,603 after synthesis, 122,917 after layout |
+| DRC, LVS | clean | pass: the kit deck on 139 of 693 windows finds nothing beyond the rules that stock blocks break; LVS traces the metal to the cell pins (ASAP7 has no LVS deck) |
+
+
+## Status
+
+Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
+with all 17 macros, frozen at commit 26b991e; the bench with 12 runs, coverage and mutants in CI; the
+constraints of both modes; the flow through routing, ECO, GDS and views; the own checks; CI.
+
+Sign-off: **not signed off.** The whole sign-off run on this layout passed lock, design, bench,
+coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, lvs, drc,
+power, electrical, parasitics, slack and corners. It failed `ir`: the static drop at the vertical group is
+2.68% on VDD and 3.27% on VSS against 2%, listed with its cause in `signoff/pending` and in
+runs/04-signoff.rst. When this README was written, the run's clocks, sdc, constrained, exceptions, routing, goals and record
+checks had not reported yet (the timing audit on the extracted layout was still running after 70
+minutes); the early run in CI passes sdc, constrained and exceptions on the stitched placement. The own checks (`make own-checks`) all pass on the same layout.
+
+
+Open:
+
+- The design holds 92,603 cells after synthesis at `LINES` = 4, about twice the estimate of 48,000, with
+  24,575 flops. Only `LINES` = 4 is implemented, so the size could not be moved by that parameter.
+- Layouts in which a crossing point has a horizontal span on one side only (one region of the full
+  height beside stacked regions) are refused with code 3.
+- Two mutants of the tracker survive (the window constant and a pairing condition); the check passes
+  with 28 of 30.
+- Global routing reports about 5,700 tracks over its adjusted capacity, all with free tracks; detailed
+  routing leaves no violation.
+- The late change (keep only the bypass side unmodified) has not been started, so there is no ECO build.
+
+
+## Using the repository
+
+You need the installed `signoff` command, which is the project's sign-off, and the team's synthesis,
+layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with Verilator,
+Yosys, OpenROAD and KLayout. Run every command from the repository root.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command that CI runs (`.ci/run`): lint, unit benches, the bench with coverage and mutants through `signoff`, the self-tests of the own checks, the flow through the scan stitch with its checks and equivalence proofs, and `signoff run --early` on the stitched placement |
+| `make lint` | Verilator lint and a check for combinational loops |
+| `make unit` | unit benches of the reference model, the filter engine and the write-back path |
+| `make bench` | the top-level bench, coverage and mutants through `signoff` |
+| `make synth`, `floorplan`, `scan`, `place_global`, `stitch`, `place`, `cts`, `route`, `finish`, `eco` | layout stages; each saves a database and a DEF in `build/flow/` and runs again only when the content of its inputs changes |
+| `make views`, `make image` | hand-off Liberty (slow and fast) and LEF of the final layout, and the layout picture |
+| `make signoff` | every result from a clean checkout to the ECO stage, the whole sign-off run and the own checks |
+| `make own-checks` | the checks that the sign-off command does not make: SLVT share, utilization, clock tree, pin sides, four-state reset, scan shift |
+| `make model` | the Murphi models of the tracker's ordering protocol (outside CI; needs `rumur`) |
+
+`build/` holds every generated file and is not committed. The hand-off files of the final layout are
+`build/flow/final.gds`, `final.def`, `final.v`, `final.spef`, the views `build/flow/dbf_stitcher_slow.lib`,
+`dbf_stitcher_fast.lib` and `dbf_stitcher.lef`, the constraints in `constraints/` and the pin order in
+`build/flow/reports/pins.tsv`.
+
+## Documents
+
+- [doc/interface.rst](doc/interface.rst): the specification of everything seen at the ports.
+- [doc/plan.rst](doc/plan.rst): the plan, with floorplan, clocking, sizes and margins.
+- [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
+- [doc/integration.rst](doc/integration.rst): integration notes.
+- [runs/README.rst](runs/README.rst): the run table and the records of the runs that decided something.
+- [model/murphi/README.rst](model/murphi/README.rst): the protocol models and what they found.
+
+The block is flat: `dbf_stitcher` is its only level, so there is no flat timing across a hierarchy to
+check.
