@@ -49,7 +49,6 @@ clean:
 .PHONY: bumps
 bumps: $(floorplan_stamp)
 	python3 scripts/bump_sources.py $(FLOW_BUILD)/reports/bumps.tsv signoff/dbf_stitcher.bumps.toml
-	sed -i 's#from $(FLOW_BUILD)/#from build/flow/#' signoff/dbf_stitcher.bumps.toml
 
 # Every result from a clean checkout, the whole sign-off run and the own checks
 signoff: eco views image bumps
