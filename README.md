@@ -45,9 +45,9 @@ Sign-off: **not signed off.** The whole sign-off run on this layout passed lock,
 coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, lvs, drc,
 power, electrical, parasitics, slack and corners. It failed `ir`: the static drop at the vertical group is
 2.68% on VDD and 3.27% on VSS against 2%, listed with its cause in `signoff/pending` and in
-runs/04-signoff.rst. When this README was written, the run's clocks, sdc, constrained, exceptions, routing, goals and record
-checks had not reported yet (the timing audit on the extracted layout was still running after 70
-minutes); the early run in CI passes sdc, constrained and exceptions on the stitched placement. The own checks (`make own-checks`) all pass on the same layout.
+runs/04-signoff.rst. The run's clocks, sdc, constrained, exceptions, routing, goals and record checks never reported: the
+timing audit on the extracted layout was still running when the run reached its 100-minute time limit
+and was stopped; the early run in CI passes sdc, constrained and exceptions on the stitched placement. The own checks (`make own-checks`) all pass on the same layout.
 
 
 Open:
