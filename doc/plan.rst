@@ -437,12 +437,15 @@ Layers                  Use
 M1, M2                  Rails along the standard-cell rows
 M5, M6                  Straps; M5 straps over the macros reach their M4 supply pins
 M7                      Straps joining M6 to the chip's grid
-M8, M9                  The chip's power, with sign-off sources under the bumps
+M8, M9                  Straps 1.6 um wide every 10 um for each supply, fed from the bumps
 ======================  ===========================================================================
 
 The block is fed from the chip's bumps, taken as a VDD and a VSS bump each on a 50 um grid, the two grids
-staggered by 25 um, with 16 um pads. Sign-off's power sources are points on the M9 straps under each pad,
-not whole straps, so that the drop along M9 stays in the analysis.
+staggered by 25 um, with 16 um pads. M8 and M9 carry no signals, so their straps repeat every 10 um for
+each supply, five times as often as the bumps. The layers' 2 um width limit rules out fewer, wider straps.
+A 25 um stagger is an odd multiple of half the strap pitch, so every bump stands on a strap of its own
+supply. Sign-off's power sources are points on the M9 strap under each pad, not whole straps, so that the
+drop along M9 stays in the analysis.
 
 The static drop must stay within 2% of the supply on each rail. The macro power is taken as 2.0 mW for each
 ``fakeram_256x128`` and 1.2 mW for each ``fakeram_256x64``, and the cells' power comes from the sustained

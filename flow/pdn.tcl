@@ -11,18 +11,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# M8 and M9 straps lie under the chip's bumps, which stand 50 um apart for each supply with VSS staggered by 25 um.
+# The chip's bumps stand 50 um apart for each supply, VSS staggered by 25 um. M8 and M9 carry no signals,
+# so their straps repeat every 10 um for each supply rather than only under the bumps. The 2 um width limit
+# of those layers keeps each strap narrow, and a 25 um offset is an odd multiple of half the strap pitch,
+# so every bump lands on a strap of its own supply.
 set bump_pitch 50.0
 set bump_offset 12.5
+set strap_pitch 10.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
     -offset [expr {$bump_offset - 0.8}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
     -offset [expr {$bump_offset - 0.8}] -starts_with POWER
 
 # Connect the layers
@@ -65,11 +69,27 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # List the points that feed the grid
-# A supply's bumps stand where its M9 and M8 straps cross. Each 16 um pad feeds its M9 strap along its
-# whole width, so three points are listed for each pad.
+# A bump stands where an M9 and an M8 strap of its supply cross, nearest its place on the bump grid. Each
+# 16 um pad feeds that M9 strap along the pad's whole length, so three points are listed for each pad.
+proc nearest_strap {centers target limit} {
+    set best {}
+    foreach center $centers {
+        if {$best eq {} || abs($center - $target) < abs($best - $target)} {
+            set best $center
+        }
+    }
+    if {$best eq {} || abs($best - $target) > $limit} {
+        error "pdn: no strap within $limit of $target"
+    }
+    return $best
+}
+
 set table [open $report_dir/bumps.tsv w]
 puts $table "net\tlayer\tx_um\ty_um"
-foreach name {VDD VSS} {
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+foreach {name shift} {VDD 0.0 VSS 25.0} {
     set columns {}
     set rows {}
     foreach swire [[$block findNet $name] getSWires] {
@@ -83,16 +103,22 @@ foreach name {VDD VSS} {
             }
         }
     }
-    foreach x [lsort -real -unique $columns] {
-        foreach y [lsort -real -unique $rows] {
-            foreach shift {-7.0 0.0 7.0} {
-                set point [expr {$y + $shift}]
-                if {$point * $dbu > [$core yMin] && $point * $dbu < [$core yMax]} {
-                    puts $table [format "%s\tM9\t%.3f\t%.3f" $name $x $point]
+    set columns [lsort -real -unique $columns]
+    set rows [lsort -real -unique $rows]
+    set count 0
+    for {set x [expr {$bump_offset + $shift}]} {$x * $dbu < [$core dx]} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$bump_offset + $shift}]} {$y * $dbu < [$core dy]} {set y [expr {$y + $bump_pitch}]} {
+            set bump_x [nearest_strap $columns [expr {$core_x + $x}] [expr {$strap_pitch / 2}]]
+            set bump_y [nearest_strap $rows [expr {$core_y + $y}] [expr {$strap_pitch / 2}]]
+            foreach step {-7.0 0.0 7.0} {
+                set point [expr {$bump_y + $step}]
+                if {$point > $core_y && $point < $core_top} {
+                    puts $table [format "%s\tM9\t%.3f\t%.3f" $name $bump_x $point]
                 }
             }
+            incr count
         }
     }
-    puts "pdn: $name bumps at [llength [lsort -unique $columns]] x [llength [lsort -unique $rows]] strap crossings"
+    puts "pdn: $name bumps: $count, straps: [llength $columns] on M9 and [llength $rows] on M8"
 }
 close $table
