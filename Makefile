@@ -13,6 +13,7 @@ help:
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every result from a clean checkout, the sign-off run and the own checks"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make unit-cells  cell counts of the engine and its lanes"
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -52,5 +53,5 @@ bumps: $(floorplan_stamp)
 
 # Every result from a clean checkout, the whole sign-off run and the own checks
 signoff: eco views image bumps
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; \
 		status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status || $$? ))

@@ -505,6 +505,32 @@ Die area                           67,814 um2
 Utilization at the floorplan       55.9%, 56.3% with the taps
 =================================  ==============================
 
+Choice of ``LINES``
+-------------------
+
+``LINES`` is set to 4. The other values that the architecture accepts were weighed by the part of the
+block that they scale, the engine's lanes and its stage registers, since the region half-buffers, the
+write-back queue, the tracker and the ingress do not depend on it. ``make unit-cells`` synthesizes the
+engine and its parts alone at the slow corner.
+
+=================================  ==============================
+Unit at ``LINES`` = 4              Cells, synthesized alone
+=================================  ==============================
+``filter_engine``                  14,646
+``luma_filter`` (one lane)         1,703
+``chroma_filter`` (one lane)       215
+``luma_decision``                  1,024
+``edge_params``                    1,073
+=================================  ==============================
+
+At ``LINES`` = 2 the engine would lose two luma and two chroma lanes (3,836 cells) and half of the samples
+in its four stage registers (960 flops), and gain a store for the decisions between a segment's two passes.
+The block would then hold about 87,800 cells, still far above 48,000, and filter 250 segments each 1,000
+cycles against the throughput target of 500. At ``LINES`` = 8 the block would grow by about the same amount
+to about 102,000 cells, over the ceiling of 96,000, with no gain in throughput. These two counts are
+estimates from the table above. The RTL implements ``LINES`` = 4 only, so neither was synthesized as a
+whole block.
+
 With the estimated outline, the wall leaves about 40 um of the width free, split between the north-west and north-east corners beside
 the ingress ports. The 12.4 um between the wall and the vertical group is the narrowest gap in the core.
 Cells may be placed there, and the signals between the two groups cross it on M5 to M7.

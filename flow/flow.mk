@@ -1,6 +1,7 @@
 # Layout flow stages
 
 include tools/tools.mk
+include tools/units.mk
 
 FLOW_BUILD ?= build/flow
 FILE_LIST ?= rtl/files.f
@@ -33,6 +34,21 @@ $(synth_stamp):
 		|| { tail -20 $(LOGS)/synth.log; echo "synth: failed, see $(LOGS)/synth.log"; exit 1; }
 	@cat $(FLOW_BUILD)/synth/summary.txt
 	@touch $@
+
+# Cell counts of the engine and its lanes, each synthesized alone
+# The lanes are the part of the block that LINES scales.
+count_units := filter_engine luma_filter chroma_filter luma_decision edge_params
+
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(LOGS)
+	@for unit in $(count_units); do \
+		$(call unit_cells,$(FILE_LIST),$$unit,$(FLOW_BUILD)/units/$$unit) > $(LOGS)/unit_$$unit.log 2>&1 \
+			|| { tail -20 $(LOGS)/unit_$$unit.log; echo "unit-cells: $$unit failed"; exit 1; }; \
+		count=$$(awk '$$NF == "cells" {print $$1; exit}' $(FLOW_BUILD)/units/$$unit/cells.rpt); \
+		[ -n "$$count" ] || { echo "unit-cells: no count for $$unit"; exit 1; }; \
+		echo "unit-cells: $$unit $$count"; \
+	done
 
 # One layout stage: name, stage before it, script, further inputs
 define layout_stage
