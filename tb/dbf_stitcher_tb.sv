@@ -1334,23 +1334,44 @@ module dbf_stitcher_tb;
   task automatic test_ready_drops();
     int p;
     int start;
+    int number = 1;
+    int early;
+    picture_config_t c;
     ready_mode = READY_RANDOM;
     drop_per_100 = 25;
 
     // Half of the cores run ahead on every vertical span while the others start late and wb_ready is held low:
-    // cores 0 and 2 in the first picture, cores 1 and 3 in the second, so that every span meets the window on
-    // its P side in one picture entry and on its Q side in the other. An early core sends its spans one after
-    // the other, so that each side meets the window alone rather than behind its other span's side.
-    for (int turn = 0; turn < 2; turn++) begin
-      $display("vertical window: 512x512 in a 4x1 grid, cores %0d and %0d start late, wb_ready low for 600 cycles",
-               1 - turn, 3 - turn);
-      p = add_picture(grid_4x1(1 + turn, 512, 512), default_profile(seed + 2 + turn), PICTURE_ACTIVE);
+    // cores 0 and 2 in one picture, cores 1 and 3 in the next, so that every span meets the window on its P
+    // side in one picture and on its Q side in the other. An early core sends its spans one after the other,
+    // so that each side meets the window alone rather than behind its other span's side. Each pattern runs
+    // twice. A short picture of the late cores goes ahead of the second and the fourth, so that they are taken
+    // as the next picture while it is open and each pattern runs in both picture entries.
+    for (int turn = 0; turn < 4; turn++) begin
+      early = turn % 2;
       start = cycle;
+
+      // Send a two-region picture of the late cores first
+      if (early == 1) begin
+        c = empty_config(number, 128, 64);
+        set_region(c, 0, 1 - early, 0, 0, 64, 64);
+        set_region(c, 1, 3 - early, 64, 0, 128, 64);
+        $display("vertical window: a 128x64 picture of cores %0d and %0d goes ahead", 1 - early, 3 - early);
+        p = add_picture(c, default_profile(seed + 20 + turn), PICTURE_ACTIVE);
+        queue_core(p, 1 - early, ORDER_INTERLEAVE, 0);
+        queue_core(p, 3 - early, ORDER_INTERLEAVE, 0);
+        number++;
+      end
+      $display("vertical window: 512x512 in a 4x1 grid, cores %0d and %0d start late, wb_ready low for 600 cycles",
+               1 - early, 3 - early);
+      p = add_picture(grid_4x1(number, 512, 512), default_profile(seed + 2 + turn), PICTURE_ACTIVE);
+      number++;
+
+      // Hold back the early cores' configuration, so that the short picture's arrives first
       for (int core = 0; core < 4; core++) begin
-        queue_config(core, p, 0);
-        plan_core(pictures[p], core, (core % 2 == turn) ? ORDER_VERTICAL_FIRST : ORDER_INTERLEAVE);
+        queue_config(core, p, (early == 1) ? start + FIRST_PICTURE_DELAY : 0);
+        plan_core(pictures[p], core, (core % 2 == early) ? ORDER_VERTICAL_FIRST : ORDER_INTERLEAVE);
         foreach (planned_segments[i])
-          queue_side(core, p, planned_segments[i], planned_sides[i], (core % 2 == turn) ? 0 : start + 700);
+          queue_side(core, p, planned_segments[i], planned_sides[i], (core % 2 == early) ? 0 : start + 700);
       end
       hold_from = start + 650;
       hold_to = start + 1250;
@@ -1364,9 +1385,9 @@ module dbf_stitcher_tb;
                         window_lead_worst[side]));
 
     $display("wb_ready drops: 25%% single cycles and bursts of 4 to 40 cycles");
-    p = add_picture(grid_2x2(3, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
+    p = add_picture(grid_2x2(number, 640, 368, 320, 176), default_profile(seed), PICTURE_ACTIVE);
     queue_picture(p, ORDER_RANDOM, 0);
-    p = add_picture(grid_4x1(4, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
+    p = add_picture(grid_4x1(number + 1, 512, 128), default_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(60000);
   endtask
@@ -1374,6 +1395,9 @@ module dbf_stitcher_tb;
   // Two pictures in flight, cores at different speeds
   task automatic test_two_pictures();
     int p;
+    picture_config_t c;
+    span_info span;
+    int order [3] = '{192, 64, 128};
     idle_per_100 = '{0, 30, 60, 15};
     $display("two pictures: 4x1 and 2x2 at 1920x1080, cores idle 0, 30, 60 and 15%% of cycles");
     p = add_picture(grid_4x1(1, 1920, 1080), default_profile(seed), PICTURE_ACTIVE);
@@ -1381,6 +1405,33 @@ module dbf_stitcher_tb;
     p = add_picture(grid_2x2(2, 1920, 1080, 960, 544), default_profile(seed + 1), PICTURE_ACTIVE);
     queue_picture(p, ORDER_RANDOM, 0);
     wait_finished(60000);
+
+    // Start two vertical spans at once: the first span of a 4x1 grid, whose sides come in step on cores 3
+    // and 0, and the last, on cores 1 and 2. Their regions are filtered side by side, so a pass that takes the
+    // other span's upper half writes wrong samples. A picture with one span goes first, so that the stitcher
+    // has served a span before the two start.
+    $display("two pictures: a 128x64 picture, then a 4x1 grid whose first span comes in step on cores 3 and 0");
+    idle_per_100 = '{0, 0, 0, 0};
+    c = empty_config(3, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 3, 64, 0, 128, 64);
+    p = add_picture(c, default_profile(seed + 2), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(20000);
+    c = grid_4x1(4, 256, 256);
+    for (int r = 0; r < 4; r++)
+      c.region[r].owner = (r + 3) % 4;
+    p = add_picture(c, default_profile(seed + 3), PICTURE_ACTIVE);
+    for (int core = 0; core < 4; core++)
+      queue_config(core, p, 0);
+    foreach (order[i]) begin
+      span = pictures[p].spans[pictures[p].vertical_span_at(order[i], 0)];
+      for (int g = span.first_segment; g < span.first_segment + span.segment_count; g++) begin
+        queue_side(span.p_owner, p, g, 0, 0);
+        queue_side(span.q_owner, p, g, 1, 0);
+      end
+    end
+    wait_finished(20000);
   endtask
 
   // Sides of a picture that the stitcher discards
