@@ -311,9 +311,10 @@ Code  Name                      Cause and outcome
 3     refused                   Configuration of picture ``done_pic`` breaks a rule of Pictures and regions.
                                 The picture is refused. One event is given for each owner's copy, with
                                 ``done_x`` the port that sent it.
-4     abandoned                 A core that owns a region of picture ``done_pic`` sent a later picture's
-                                configuration before this one was complete (after a reset). The picture is
-                                dropped.
+4     abandoned                 After a reset, a core that owns a region of picture ``done_pic`` sent a
+                                later picture's configuration before this one was complete, and the picture
+                                is dropped; or core ``done_x`` sent the configuration of picture ``done_pic``
+                                after a later picture was taken, and its copy and data are dropped.
 5     stray                     A side on port ``done_x`` belongs to no span of its picture, or its picture
                                 has no configuration. The side is dropped.
 ====  ========================  ================================================================
@@ -420,8 +421,12 @@ Two events in one cycle                    Both are queued; they leave one a cyc
 
 Two pictures may be in flight: the stitcher keeps the configurations of the current and the next picture,
 and the next picture's spans start as slots and columns become free. Configurations are taken in picture
-order: after the first picture following a reset, a configuration is taken only when its number follows
-the last one taken. A picture of one region has no span and is done as soon as its configuration is
+order. The first configuration after a reset is taken whatever its number. After it, a configuration is
+taken only when its number follows the last one taken, and a copy of a later picture waits at its port,
+even when the table is empty. A copy of a picture that is not in the table and is not later than the last
+one taken comes from a core that was behind the others at a reset: it is taken and dropped with code 4,
+and that core's data of the picture is discarded. Note that a picture whose only owner loses its
+configuration packet to a format error holds every later picture until a reset. A picture of one region has no span and is done as soon as its configuration is
 complete, so its done event may come before that of an earlier picture.
 
 Reset

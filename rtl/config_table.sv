@@ -142,6 +142,8 @@ module config_table
   logic free_entry;
   logic free_any;
   logic in_sequence;
+  logic stale;
+  logic sequence_valid;
   logic [3:0] latest_pic;
   logic [1:0] abandon;
   logic [1:0][1:0] abandon_port;
@@ -192,8 +194,8 @@ module config_table
     end
     match_entry = match_valid[1];
     free_any = (pictures[0].state == PICTURE_FREE) | (pictures[1].state == PICTURE_FREE);
-    in_sequence = (take_pic == latest_pic + 4'd1)
-                  | ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE));
+    in_sequence = ~sequence_valid | (take_pic == latest_pic + 4'd1);
+    stale = sequence_valid & ~later(take_pic, latest_pic);
     if ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE)) begin
       free_entry = current;
     end else begin
@@ -235,6 +237,7 @@ module config_table
   logic [1:0] drop;
   logic [3:0] drop_pic_value;
   logic allocate;
+  logic stale_copy;
   logic mismatch;
   logic accept_copy;
   logic room;
@@ -259,6 +262,7 @@ module config_table
     drop = 2'b00;
     drop_pic_value = 4'd0;
     allocate = 1'b0;
+    stale_copy = 1'b0;
     mismatch = 1'b0;
     accept_copy = 1'b0;
     config_take = 4'b0000;
@@ -299,6 +303,11 @@ module config_table
           error_push = 1'b1;
           error_new = '{code: ERROR_REFUSED, pic: take_pic, port: take_port};
         end
+      end else if (stale) begin
+        config_take[take_port] = 1'b1;
+        stale_copy = 1'b1;
+        error_push = 1'b1;
+        error_new = '{code: ERROR_ABANDONED, pic: take_pic, port: take_port};
       end else if (free_any & in_sequence) begin
         config_take[take_port] = 1'b1;
         allocate = 1'b1;
@@ -313,11 +322,13 @@ module config_table
     end
   end
 
-  // Latest picture taken into the table; a later one waits for an empty table unless it follows directly
+  // Latest picture taken into the table; after the first one, only the picture that follows is taken
   always_ff @(posedge clk) begin
     if (rst) begin
+      sequence_valid <= 1'b0;
       latest_pic <= 4'd0;
     end else if (allocate) begin
+      sequence_valid <= 1'b1;
       latest_pic <= take_pic;
     end
   end
@@ -352,7 +363,7 @@ module config_table
         if (discard_pic[take_port] != take_pic) begin
           discard_valid[take_port] <= 1'b0;
         end
-        if (refused_valid & (refused_pic == take_pic)) begin
+        if ((refused_valid & (refused_pic == take_pic)) | stale_copy) begin
           discard_valid[take_port] <= 1'b1;
         end
       end
@@ -373,7 +384,7 @@ module config_table
   always_ff @(posedge clk) begin
     if (config_take != 4'b0000) begin
       last_pic[take_port] <= take_pic;
-      if (refused_valid & (refused_pic == take_pic)) begin
+      if ((refused_valid & (refused_pic == take_pic)) | stale_copy) begin
         discard_pic[take_port] <= take_pic;
       end
     end
