@@ -49,8 +49,18 @@ foreach inst [$block getInsts] {
 set utilization 0.56
 set aspect 1.6
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set derived_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set derived_width [expr {round($aspect * $derived_height / $site_width) * $site_width}]
+puts [format "floorplan: derived core %.3f x %.3f um" $derived_width $derived_height]
+
+# Keep the outline frozen with the RTL
+# The outline and pins were frozen at the RTL freeze, so that later changes and the ECO keep them. The
+# derived size above is only reported; a change of more than 2% of the area is a new floorplan.
+set core_width 326.592
+set core_height 204.120
+if {abs($derived_width * $derived_height / ($core_width * $core_height) - 1.0) > 0.02} {
+    error "floorplan: the derived core differs from the frozen outline by more than 2%"
+}
 
 # Keep a margin of four rows for the pins
 set margin [expr {4 * $row_height}]
