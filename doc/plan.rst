@@ -488,22 +488,23 @@ Scan chain length                  15,000 / 8                                   
 ``wb_ready`` inside the block      1,000 - 500 - 30 ps, to about 290 load enables             470 ps
 =================================  ========================================================  ================
 
-The first synthesis and floorplan replace the estimates as follows (run records, first full pass). The
-flop count is higher than planned because the region half-buffers, the write-back queue and the ingress
-skid buffers are held in flops.
+Synthesis and the floorplan replace the estimates as follows. The flop count is higher than planned
+because the region half-buffers, the write-back queue and the ingress skid buffers are held in flops. The
+first column is the RTL frozen first, from which the outline was derived; the second is the RTL of the
+freeze that stands, in the same outline.
 
-=================================  ==============================
-Quantity                           Measured
-=================================  ==============================
-Standard cells after synthesis     92,603 (``LINES`` = 4)
-Flops after the scan swap          24,575
-Cells after scan                   16,212 um2
-Core                               326.592 x 204.120 um
-Die                                328.752 x 206.280 um
-Core area                          66,664 um2
-Die area                           67,814 um2
-Utilization at the floorplan       55.9%, 56.3% with the taps
-=================================  ==============================
+=================================  ==============================  ==============================
+Quantity                           RTL 26b991e                     RTL 110cf07
+=================================  ==============================  ==============================
+Standard cells after synthesis     92,603 (``LINES`` = 4)          91,466 (``LINES`` = 4)
+Flops after the scan swap          24,575                          24,576
+Cells after scan                   16,212 um2                      16,152 um2
+Core                               326.592 x 204.120 um            326.592 x 204.120 um
+Die                                328.752 x 206.280 um            328.752 x 206.280 um
+Core area                          66,664 um2                      66,664 um2
+Die area                           67,814 um2                      67,814 um2
+Utilization at the floorplan       55.9%, 56.3% with the taps      55.8%, 56.3% with the taps
+=================================  ==============================  ==============================
 
 Choice of ``LINES``
 -------------------
@@ -525,9 +526,9 @@ Unit at ``LINES`` = 4              Cells, synthesized alone
 
 At ``LINES`` = 2 the engine would lose two luma and two chroma lanes (3,836 cells) and half of the samples
 in its four stage registers (960 flops), and gain a store for the decisions between a segment's two passes.
-The block would then hold about 87,800 cells, still far above 48,000, and filter 250 segments each 1,000
+The block would then hold about 86,700 cells (from 91,466 at 4), still far above 48,000, and filter 250 segments each 1,000
 cycles against the throughput target of 500. At ``LINES`` = 8 the block would grow by about the same amount
-to about 102,000 cells, over the ceiling of 96,000, with no gain in throughput. These two counts are
+to about 101,000 cells, over the ceiling of 96,000, with no gain in throughput. These two counts are
 estimates from the table above. The RTL implements ``LINES`` = 4 only, so neither was synthesized as a
 whole block.
 
@@ -538,9 +539,12 @@ Cells may be placed there, and the signals between the two groups cross it on M5
 RTL freeze
 ----------
 
-The RTL is frozen at commit 26b991e, the last RTL change that the first whole sign-off run called for.
+The RTL was frozen at commit 26b991e, the last RTL change that the first whole sign-off run called for.
 From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit
-message. The late change to the bypass rule is made as an ECO on the frozen design, not in this RTL.
+message. One such change followed: a bench stimulus showed that the tracker took any picture number into
+an empty table, which could deadlock, so commit 110cf07 takes configurations strictly in picture order as
+the specification states. The freeze stands at that commit. The outline and the pins were frozen with it
+at the values in the table above, and the floorplan script keeps them. The late change to the bypass rule is made as an ECO on the frozen design, not in this RTL.
 
 Verification
 ------------
