@@ -806,4 +806,109 @@ package stitch_model;
 
   endclass
 
+  // Outcome of a configuration copy
+  localparam int COPY_WAITS = 0;
+  localparam int COPY_TAKEN = 1;
+  localparam int COPY_STALE = 2;
+
+  // Pictures are numbered modulo 16, and a later picture is 1 to 7 ahead
+  function automatic bit picture_later(int pic, int than);
+    int ahead = (pic - than) & 15;
+    return ahead >= 1 && ahead <= 7;
+  endfunction
+
+  // Order in which the configuration table takes the copies of the cores. The table holds two pictures, and
+  // the first copy after a reset is taken whatever its number.
+  class picture_order;
+    bit started;
+    int latest;
+    int entries [$];
+    int taken [$];
+    int waiting_port [$];
+    int waiting_pic [$];
+    int stale_port [$];
+    int stale_pic [$];
+    int held_copies;
+
+    function new();
+      clear();
+      held_copies = 0;
+    endfunction
+
+    function void clear();
+      started = 0;
+      latest = 0;
+      entries.delete();
+      waiting_port.delete();
+      waiting_pic.delete();
+    endfunction
+
+    function bit in_table(int pic);
+      foreach (entries[i])
+        if (entries[i] == pic)
+          return 1;
+      return 0;
+    endfunction
+
+    // Take a copy now, drop it as stale, or let it wait
+    function int offer(int pic);
+      if (in_table(pic))
+        return COPY_TAKEN;
+      if (started && !picture_later(pic, latest))
+        return COPY_STALE;
+      if (entries.size() == 2 || (started && pic != (latest + 1) % 16))
+        return COPY_WAITS;
+      entries.push_back(pic);
+      taken.push_back(pic);
+      started = 1;
+      latest = pic;
+      return COPY_TAKEN;
+    endfunction
+
+    // Hold each copy at its port until it is taken or dropped
+    function void arrive(int port, int pic);
+      waiting_port.push_back(port);
+      waiting_pic.push_back(pic);
+      settle();
+      foreach (waiting_port[i])
+        if (waiting_port[i] == port)
+          held_copies++;
+    endfunction
+
+    function void settle();
+      int outcome;
+      bit changed;
+      do begin
+        changed = 0;
+        foreach (waiting_pic[i]) begin
+          outcome = offer(waiting_pic[i]);
+          if (outcome == COPY_WAITS)
+            continue;
+          if (outcome == COPY_STALE) begin
+            stale_port.push_back(waiting_port[i]);
+            stale_pic.push_back(waiting_pic[i]);
+          end
+          waiting_port.delete(i);
+          waiting_pic.delete(i);
+          changed = 1;
+          break;
+        end
+      end while (changed);
+    endfunction
+
+    // Free the entry of a picture that is done or dropped
+    function void retire(int pic);
+      foreach (entries[i])
+        if (entries[i] == pic) begin
+          entries.delete(i);
+          break;
+        end
+      settle();
+    endfunction
+
+    function int oldest();
+      return (entries.size() > 0) ? entries[0] : -1;
+    endfunction
+  endclass
+
 endpackage

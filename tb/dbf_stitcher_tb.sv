@@ -43,8 +43,8 @@ module dbf_stitcher_tb;
 
   localparam int MAX_ERRORS = 20;
 
-  // After reset the first configuration to arrive sets the current picture, so cores that own no region of the
-  // first picture hold back their later pictures by this many cycles
+  // The first configuration after a reset is taken whatever its number, so cores that own no region of the first
+  // picture hold back their later pictures by this many cycles
   localparam int FIRST_PICTURE_DELAY = 40;
   localparam int QUIET_LIMIT = 4000;
   localparam int LATENCY_BOUND = 15;
@@ -155,6 +155,12 @@ module dbf_stitcher_tb;
   int generation = 0;
   int first_accept [4] = '{-1, -1, -1, -1};
   int pic_lookup [16];
+
+  // Order of taking the configuration copies, from the reference model
+  picture_order take_order = new();
+  bit order_checked = 1;
+  int stale_copies = 0;
+  int config_opened [4] = '{-1, -1, -1, -1};
 
   reset_window_t reset_windows [$];
   error_event_t expected_errors [$];
@@ -559,6 +565,7 @@ module dbf_stitcher_tb;
           picture_config_cycle[b.picture] = cycle;
           if (b.data[0])
             picture_copies[b.picture]++;
+          note_config_beat(n, b);
         end
         // Allow one side in the assembler and the two beats that a registered ready lets into the skid buffer
         if (b.kind != 2'd0 && b.picture >= 0 && picture_state[b.picture] == PICTURE_ACTIVE
@@ -596,6 +603,40 @@ module dbf_stitcher_tb;
     if (lead > VERTICAL_WINDOW)
       error($sformatf("port %0d: side of vertical segment (%0d, %0d) of picture %0d taken %0d segments ahead of the oldest unpaired one",
                       port, m.segments[segment].x, m.segments[segment].y, m.cfg.pic, lead));
+  endfunction
+
+  // Offer each whole copy to the order model, which drops a stale copy with code 4
+  function automatic void note_config_beat(int port, beat_t b);
+    if (!b.data[0]) begin
+      config_opened[port] = b.picture;
+      return;
+    end
+    if (config_opened[port] != b.picture)
+      return;
+    config_opened[port] = -1;
+    if (!order_checked)
+      return;
+    take_order.arrive(port, pictures[b.picture].cfg.pic);
+    take_stale_copies();
+  endfunction
+
+  function automatic void take_stale_copies();
+    int pic;
+    int port;
+    int p;
+    while (take_order.stale_pic.size() > 0) begin
+      pic = take_order.stale_pic.pop_front();
+      port = take_order.stale_port.pop_front();
+      p = pic_lookup[pic];
+      $display("cycle %0d: port %0d offered picture %0d after a later picture was taken, so its copy and data are dropped",
+               cycle, port, pic);
+      expect_error(4, pic, port);
+      stale_copies++;
+      if (p >= 0 && picture_state[p] == PICTURE_ACTIVE) begin
+        picture_state[p] = PICTURE_REFUSED;
+        picture_refused[p] = 1;
+      end
+    end
   endfunction
 
   function automatic void drive_ingress();
@@ -684,6 +725,9 @@ module dbf_stitcher_tb;
                       wb_pic, wb_kind, wb_x, wb_y));
       return -1;
     end
+    if (order_checked && !take_order.in_table(int'(wb_pic)))
+      error($sformatf("write-back beat for picture %0d, which the order of taking has not reached (kind %0d at %0d, %0d)",
+                      wb_pic, wb_kind, wb_x, wb_y));
     return p;
   endfunction
 
@@ -949,6 +993,10 @@ module dbf_stitcher_tb;
       $display("cycle %0d: error event code %0d, picture %0d, port field %0d, as expected", cycle, done_code,
                done_pic, done_x);
       expected_errors.delete(found);
+      if (order_checked && done_code >= 2 && done_code <= 4 && take_order.in_table(int'(done_pic))) begin
+        take_order.retire(int'(done_pic));
+        take_stale_copies();
+      end
       if (done_code >= 2 && done_code <= 4 && pic_lookup[done_pic] >= 0
           && picture_state[pic_lookup[done_pic]] == PICTURE_REFUSED) begin
         picture_state[pic_lookup[done_pic]] = PICTURE_DONE;
@@ -976,6 +1024,16 @@ module dbf_stitcher_tb;
       if (pictures[p].region_count() == 1 && cycle - picture_config_cycle[p] > 32)
         error($sformatf("%s: one region, but done %0d cycles after its configuration", what,
                         cycle - picture_config_cycle[p]));
+
+      // Check that pictures of several regions finish in the order of taking
+      if (order_checked) begin
+        if (!take_order.in_table(int'(done_pic)))
+          error($sformatf("%s, which the order of taking has not reached", what));
+        else if (pictures[p].region_count() > 1 && take_order.oldest() != int'(done_pic))
+          error($sformatf("%s, but picture %0d was taken before it", what, take_order.oldest()));
+        take_order.retire(int'(done_pic));
+        take_stale_copies();
+      end
       picture_state[p] = PICTURE_DONE;
       picture_done_cycle[p] = cycle;
       picture_exit_cycle[p] = cycle;
@@ -1118,6 +1176,10 @@ module dbf_stitcher_tb;
         picture_state[p] = PICTURE_DEAD;
     expected_errors.delete();
     open_unit = -1;
+    take_order.clear();
+    take_order.stale_pic.delete();
+    take_order.stale_port.delete();
+    config_opened = '{-1, -1, -1, -1};
   endtask
 
   task automatic reset_end();
@@ -1366,9 +1428,9 @@ module dbf_stitcher_tb;
       p = add_picture(grid_4x1(number, 512, 512), default_profile(seed + 2 + turn), PICTURE_ACTIVE);
       number++;
 
-      // Hold back the early cores' configuration, so that the short picture's arrives first
+      // Offer every copy at once: the early cores' copies of the 4x1 grid wait for the short picture's
       for (int core = 0; core < 4; core++) begin
-        queue_config(core, p, (early == 1) ? start + FIRST_PICTURE_DELAY : 0);
+        queue_config(core, p, 0);
         plan_core(pictures[p], core, (core % 2 == early) ? ORDER_VERTICAL_FIRST : ORDER_INTERLEAVE);
         foreach (planned_segments[i])
           queue_side(core, p, planned_segments[i], planned_sides[i], (core % 2 == early) ? 0 : start + 700);
@@ -1395,6 +1457,11 @@ module dbf_stitcher_tb;
   // Two pictures in flight, cores at different speeds
   task automatic test_two_pictures();
     int p;
+    int first;
+    int second;
+    int held;
+    int taken;
+    int start;
     picture_config_t c;
     span_info span;
     int order [3] = '{192, 64, 128};
@@ -1432,6 +1499,37 @@ module dbf_stitcher_tb;
       end
     end
     wait_finished(20000);
+
+    // Offer picture 6 of cores 1 and 3 to the empty table ahead of picture 5 of cores 0 and 2. Its copies
+    // must wait at their ports, since picture 7 of all four cores comes behind picture 5 on cores 0 and 2.
+    $display("two pictures: picture 6 of cores 1 and 3 offered before picture 5 of cores 0 and 2, then picture 7 of all four");
+    c = empty_config(5, 256, 128);
+    set_region(c, 0, 0, 0, 0, 128, 128);
+    set_region(c, 1, 2, 128, 0, 256, 128);
+    first = add_picture(c, default_profile(seed + 4), PICTURE_ACTIVE);
+    c = empty_config(6, 256, 128);
+    set_region(c, 0, 1, 0, 0, 256, 64);
+    set_region(c, 1, 3, 0, 64, 256, 128);
+    c.tiles = 0;
+    second = add_picture(c, default_profile(seed + 5), PICTURE_ACTIVE);
+    held = take_order.held_copies;
+    taken = take_order.taken.size();
+    start = cycle;
+    queue_core(second, 1, ORDER_INTERLEAVE, 0);
+    queue_core(second, 3, ORDER_INTERLEAVE, 0);
+    queue_core(first, 0, ORDER_INTERLEAVE, start + 30);
+    queue_core(first, 2, ORDER_INTERLEAVE, start + 30);
+    p = add_picture(grid_2x2(7, 256, 128, 128, 64), default_profile(seed + 6), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_RANDOM, 0);
+    wait_cycles(28);
+    $display("two pictures: %0d copies of picture 6 wait at their ports in cycle %0d", take_order.held_copies - held, cycle);
+    if (take_order.held_copies - held != 2)
+      error($sformatf("two pictures: %0d copies of picture 6 wait before picture 5 is offered, expected 2",
+                      take_order.held_copies - held));
+    wait_finished(20000);
+    if (take_order.taken.size() != taken + 3 || take_order.taken[taken] != 5 || take_order.taken[taken + 1] != 6
+        || take_order.taken[taken + 2] != 7)
+      error("two pictures: pictures 5, 6 and 7 were not taken in order");
   endtask
 
   // Sides of a picture that the stitcher discards
@@ -1466,6 +1564,9 @@ module dbf_stitcher_tb;
     int base [4];
 
     $display("refused configurations, each followed by a good picture");
+
+    // Leave the order of taking unchecked, because a late copy of a refused picture is answered with code 3
+    order_checked = 0;
 
     // Overlapping regions
     c = empty_config(1, 128, 64);
@@ -1730,6 +1831,9 @@ module dbf_stitcher_tb;
   task automatic test_reset();
     int p;
     int start;
+    int stale;
+    int stale_before;
+    picture_config_t c;
 
     $display("reset: alone");
     wait_cycles(20);
@@ -1801,6 +1905,30 @@ module dbf_stitcher_tb;
       queue_core(p, core, ORDER_INTERLEAVE, cycle + 150);
     reset_end();
     wait_finished(30000);
+
+    // Core 0 is behind again: after the reset picture 9 of cores 0 and 1 is taken from core 1, and then core 0
+    // offers picture 8. That copy must be dropped with code 4 and its data discarded, and picture 9 must finish
+    // from core 0's own copy behind it.
+    $display("reset: core 0 offers picture 8 after picture 9 was taken from core 1");
+    c = empty_config(8, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    p = add_picture(c, default_profile(seed + 7), PICTURE_ACTIVE);
+    queue_core(p, 1, ORDER_INTERLEAVE, 0);
+    wait_cycles(60);
+    reset_begin(6);
+    stale = add_picture(c, default_profile(seed + 7), PICTURE_ACTIVE);
+    c.pic = 9;
+    p = add_picture(c, default_profile(seed + 8), PICTURE_ACTIVE);
+    queue_core(p, 1, ORDER_INTERLEAVE, 0);
+    queue_core(stale, 0, ORDER_INTERLEAVE, cycle + 150);
+    queue_core(p, 0, ORDER_INTERLEAVE, 0);
+    stale_before = stale_copies;
+    reset_end();
+    wait_finished(30000);
+    if (stale_copies != stale_before + 1 || !picture_refused[stale])
+      error($sformatf("reset: %0d stale copies seen, expected the one of picture 8 from core 0",
+                      stale_copies - stale_before));
   endtask
 
   // Several horizontal boundaries over one column, and T junctions pointing up and down
