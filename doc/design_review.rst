@@ -175,3 +175,13 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - Serious
      - The tracker issues a lower pass only when both of its crossing cycles are free.
      - ``make model`` (pipeline model, at 8 credits); assertion in the engine on both inputs valid
+   * - 22
+     - Found by the testbench after the RTL freeze. With the picture table empty, picture 6 of cores 1 and
+       3 arrives before picture 5 of cores 0 and 2. The tracker took any number into an empty table, so it
+       took picture 6, then picture 7 of all four cores, which waits for cores 0 and 2 while they are held
+       behind picture 5.
+     - Serious
+     - The tracker takes configurations strictly in picture order after the first one following a reset,
+       as the specification states. A copy that is not later than the last picture taken is dropped with
+       code 4, because only a core that was behind at a reset can send one.
+     - ``test=two_pictures`` (picture 6 before picture 5); ``test=reset`` (a stale copy after a reset)

@@ -425,7 +425,9 @@ order. The first configuration after a reset is taken whatever its number. After
 taken only when its number follows the last one taken, and a copy of a later picture waits at its port,
 even when the table is empty. A copy of a picture that is not in the table and is not later than the last
 one taken comes from a core that was behind the others at a reset: it is taken and dropped with code 4,
-and that core's data of the picture is discarded. Note that a picture whose only owner loses its
+and that core's data of the picture is discarded. The exception is a copy of the last picture that was
+refused or dropped, which is discarded with its data as that picture's other copies were: with its own
+code 3 event after a refusal, and with no event after a mismatch or an abandonment. Note that a picture whose only owner loses its
 configuration packet to a format error holds every later picture until a reset. A picture of one region has no span and is done as soon as its configuration is
 complete, so its done event may come before that of an earlier picture.
 
