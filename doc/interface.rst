@@ -362,7 +362,9 @@ Table values:
 An edge is filtered when bS is above 0, the Q side's ``deblock_disabled`` is 0, the Q side's ``cross_ok``
 is 1, the tile rule allows it (crossing edges inside a vertical span are inside one region, so the tile
 rule does not apply to them), and neither side is in bypass. Note that HEVC keeps only the bypass side
-unmodified; this design leaves the whole edge unfiltered when either side is in bypass.
+unmodified; this design leaves the whole edge unfiltered when either side is in bypass. The late-change
+build (*Late change: the bypass side alone is kept*) follows HEVC here: a side in bypass keeps its
+samples and the other side is filtered.
 
 Luma (clauses 8.7.2.5.3 and 8.7.2.5.6): the decisions dE, dEp and dEq come from lines 0 and 3 of the
 segment, then each line is filtered with the strong or the normal filter. Chroma (clause 8.7.2.5.5):
