@@ -16,6 +16,7 @@ help:
 	@echo "make unit-cells  cell counts of the engine and its lanes"
 
 include flow/flow.mk
+include flow/late.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 

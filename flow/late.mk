@@ -1,0 +1,60 @@
+# Late change: a bypass side keeps its samples, the other side is filtered
+
+LATE_BUILD ?= build/late
+LATE_SOURCE := $(LATE_BUILD)/src
+LATE_PATCHES := eco/rtl.patch eco/bench.patch
+
+.PHONY: late-source late-synth late late-views late-image late-report
+
+# Copy the frozen sources and apply the change to the copy
+late-source:
+	@rm -rf $(LATE_SOURCE)
+	@mkdir -p $(LATE_SOURCE)
+	@cp -r rtl tb model tests $(LATE_SOURCE)/
+	@for patch in $(LATE_PATCHES); do \
+		patch -d $(LATE_SOURCE) -p1 --quiet --forward < $$patch \
+			|| { echo "late-source: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -e 's#^rtl/#$(LATE_SOURCE)/rtl/#' rtl/files.f > $(LATE_SOURCE)/rtl/files.f
+	@sed -e 's#"\(rtl\|tb\|model\)/#"$(LATE_SOURCE)/\1/#' design.json > $(LATE_SOURCE)/design.json
+	@echo "late-source: $(LATE_PATCHES) applied to a copy in $(LATE_SOURCE)"
+
+# Synthesize the changed RTL, the reference of the equivalence check
+late-synth: late-source
+	@mkdir -p $(LATE_BUILD)/logs
+	@echo "late-synth: $(LATE_SOURCE)/rtl/files.f into $(LATE_BUILD)/synth"
+	@$(call synthesize,$(LATE_SOURCE)/rtl/files.f,$(FLOW_SDC),$(LATE_BUILD)/synth) > $(LATE_BUILD)/logs/synth.log 2>&1 \
+		|| { tail -20 $(LATE_BUILD)/logs/synth.log; echo "late-synth: failed"; exit 1; }
+	@cat $(LATE_BUILD)/synth/summary.txt
+
+# Change the frozen layout and write its hand-off files
+late: $(eco_stamp) late-synth
+	@echo "late: flow/late_change.tcl on $(FLOW_BUILD)/eco.odb"
+	@LATE_BUILD=$(LATE_BUILD) $(call layout,flow/late_change.tcl) > $(LATE_BUILD)/logs/late.log 2>&1 \
+		|| { tail -20 $(LATE_BUILD)/logs/late.log; echo "late: failed"; exit 1; }
+	@grep -a '^late_change:' $(LATE_BUILD)/logs/late.log
+	@$(MAKE) --no-print-directory late-report
+
+late-report:
+	@FLOW_BUILD=$(LATE_BUILD) $(call layout,flow/layout_report.tcl) > $(LATE_BUILD)/logs/report.log 2>&1 \
+		|| { tail -20 $(LATE_BUILD)/logs/report.log; echo "late-report: failed"; exit 1; }
+	@grep -a '^layout_report:' $(LATE_BUILD)/logs/report.log
+
+late-views: late
+	@for corner in slow fast; do \
+		echo "late-views: $$corner"; \
+		FLOW_BUILD=$(LATE_BUILD) FLOW_CORNER=$$corner $(call layout,flow/views.tcl) > $(LATE_BUILD)/logs/views_$$corner.log 2>&1 \
+			|| { tail -20 $(LATE_BUILD)/logs/views_$$corner.log; echo "late-views: $$corner failed"; exit 1; }; \
+	done
+
+late-image: late
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(LATE_BUILD)/final.def FLOW_IMAGE=$(LATE_BUILD)/final.png \
+		openroad -no_init -no_splash -exit flow/image.tcl > $(LATE_BUILD)/logs/image.log 2>&1 \
+		|| { tail -20 $(LATE_BUILD)/logs/image.log; echo "late-image: failed"; exit 1; }
+	@echo "late-image: $(LATE_BUILD)/final.png"
+
+# Prove the changed synthesis equal to the changed RTL, and the changed layout equal to that synthesis
+.PHONY: late-prove
+late-prove:
+	@FILE_LIST=$(LATE_SOURCE)/rtl/files.f $(call prove,synth,$(LATE_BUILD)/synth/synth.v,$(LATE_BUILD)/synth/stages,$(LATE_BUILD)/prove_synth)
+	@FILE_LIST=$(LATE_SOURCE)/rtl/files.f $(call prove,layout,$(LATE_BUILD)/final.v,$(LATE_BUILD)/synth/synth.v,$(LATE_BUILD)/prove_layout)
