@@ -4,14 +4,15 @@ SHELL := /bin/bash
 CONFIG := signoff/dbf_stitcher.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help lint unit bench ci signoff early clean
+.PHONY: help lint unit bench late-bench ci signoff early clean
 help:
 	@echo "make lint        lint the RTL"
 	@echo "make unit        unit benches of the engine, the write-back path and the model"
 	@echo "make bench       top-level bench, coverage and mutants through the sign-off command"
 	@echo "make synth ... finish, eco   layout stages (flow/flow.mk)"
 	@echo "make ci          what CI runs"
-	@echo "make signoff     every result from a clean checkout, the sign-off run and the own checks"
+	@echo "make signoff     every result from a clean checkout, both sign-off runs and the own checks"
+	@echo "make late        the late change on the frozen layout (flow/late.mk)"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make unit-cells  cell counts of the engine and its lanes"
 
@@ -42,7 +43,11 @@ bench:
 early: $(stitch_stamp)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out build/signoff/early
 
-ci: lint unit bench own-checks-selftest flow-checks early
+# The late change's bench on its patched copy
+late-bench: late-source
+	signoff run signoff/dbf_stitcher_late.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/late_bench
+
+ci: lint unit bench late-bench own-checks-selftest flow-checks early
 
 clean:
 	rm -rf build/*
@@ -52,7 +57,14 @@ clean:
 bumps: $(floorplan_stamp)
 	python3 scripts/bump_sources.py $(FLOW_BUILD)/reports/bumps.tsv signoff/dbf_stitcher.bumps.toml
 
-# Every result from a clean checkout, the whole sign-off run and the own checks
-signoff: eco views image bumps
+# Every result from a clean checkout: the frozen design and the late change, each with its whole
+# sign-off run and the own checks
+signoff: eco views image bumps late-views late-image late-prove
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; \
-		status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status || $$? ))
+		frozen=$$?; \
+		signoff run signoff/dbf_stitcher_late.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/late; \
+		late=$$?; \
+		$(MAKE) --no-print-directory own-checks; \
+		checks=$$?; \
+		$(MAKE) --no-print-directory late-own-checks; \
+		exit $$(( frozen || late || checks || $$? ))

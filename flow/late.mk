@@ -58,3 +58,14 @@ late-image: late
 late-prove:
 	@FILE_LIST=$(LATE_SOURCE)/rtl/files.f $(call prove,synth,$(LATE_BUILD)/synth/synth.v,$(LATE_BUILD)/synth/stages,$(LATE_BUILD)/prove_synth)
 	@FILE_LIST=$(LATE_SOURCE)/rtl/files.f $(call prove,layout,$(LATE_BUILD)/final.v,$(LATE_BUILD)/synth/synth.v,$(LATE_BUILD)/prove_layout)
+
+# Own checks of the late build; utilization is the frozen floorplan's and does not change
+.PHONY: late-own-checks
+late-own-checks:
+	@failed=""; \
+	for check in check-slvt check-clock check-pins check-scan; do \
+		$(MAKE) --no-print-directory FLOW_BUILD=$(LATE_BUILD) $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory FILE_LIST=$(LATE_SOURCE)/rtl/files.f check-reset || failed="$$failed check-reset"; \
+	if [ -n "$$failed" ]; then echo "late-own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "late-own-checks: PASS"
