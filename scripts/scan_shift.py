@@ -119,7 +119,7 @@ def trace_chains(instances, aliases):
             if master.startswith(('BUF', 'HB')) and pin == 'Y':
                 buffers += 1
                 net = pins.get('A')
-            elif master.startswith('INV') and pin == 'Y':
+            elif master.startswith(('INV', 'CKINV')) and pin == 'Y':
                 inversions += 1
                 net = pins.get('A')
             elif master.startswith('SDF') and pin == 'QN':
