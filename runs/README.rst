@@ -21,6 +21,12 @@ First sign-off            58f8fef      sign-off         +5.4 ps     0          -
 Frozen RTL sign-off       831109c      sign-off         +39.5 ps    0          +5.4 ps     5,402 tracks on     0 router,   40,100 um2
                           (RTL                          (sign-off)             (sign-off)  5,196 edges         deck pass
                           26b991e)
+Picture-order sign-off    41467cd      sign-off         +21.2 ps    0          +5.0 ps     6,156 tracks on     0 router,   40,116 um2
+                          (RTL                          (sign-off)             (sign-off)  5,569 edges         deck pass
+                          110cf07)
+Late change (ECO)         c4538cd      ECO, GDS         +13.9 ps    0          +5.3 ps     --                  0 router    40,119 um2
+                          (on the                       (flow)                 (flow)
+                          layout above)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -30,3 +36,6 @@ Records
 * `First layout to GDS: hold repair after global routing <02-first-layout.rst>`_
 * `First whole sign-off run <03-first-signoff.rst>`_
 * `Sign-off of the frozen RTL <04-signoff.rst>`_
+* `Static drop: M8 and M9 straps every 10 um <05-power-grid.rst>`_
+* `Picture order and the second sign-off <06-picture-order.rst>`_
+* `Late change as an ECO <07-late-change.rst>`_
