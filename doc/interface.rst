@@ -198,12 +198,12 @@ bits 10i+9 to 10i. A side has four luma lines and, per chroma component, two lin
 vertical span and a column for a horizontal span, numbered from the top or the left. Along a line, position
 k counts from the boundary, so k = 0 is the sample next to it (p0 or q0).
 
-===========================  ========================================
-Samples                      Index i
-===========================  ========================================
-Luma, line l, position k     4l + k (l = 0 to 3, k = 0 to 3)
-Chroma c, line m, position k 16 + 4c + 2m + k (c = 0 Cb, 1 Cr; m, k = 0 or 1)
-===========================  ========================================
+==============================  =============================================
+Samples                         Index i
+==============================  =============================================
+Luma, line l, position k        4l + k (l = 0 to 3, k = 0 to 3)
+Chroma c, line m, position k    16 + 4c + 2m + k (c = 0 Cb, 1 Cr; m, k = 0 or 1)
+==============================  =============================================
 
 Bits 255 to 240 must be 0.
 
@@ -236,13 +236,13 @@ region. The anchor is ``wb_x`` = ``xb``/4, ``wb_y`` = ``yc``/4. There are region
 A region leaves as four quadrant beats. Quadrant ``wb_beat`` = 2h + v covers the luma columns ``xb-4+4h``
 to ``xb-1+4h`` and rows ``yc-4+4v`` to ``yc-1+4v``, with the matching 2x2 blocks of Cb and Cr:
 
-====================================  ===================
-Samples                               Index i
-====================================  ===================
-Luma, row r, column c of the quadrant  4r + c (0 to 15)
-Cb, row r, column c (r, c = 0 or 1)    16 + 2r + c
-Cr, row r, column c                    20 + 2r + c
-====================================  ===================
+=======================================  ===================
+Samples                                  Index i
+=======================================  ===================
+Luma, row r, column c of the quadrant    4r + c (0 to 15)
+Cb, row r, column c (r, c = 0 or 1)      16 + 2r + c
+Cr, row r, column c                      20 + 2r + c
+=======================================  ===================
 
 At the picture's top edge only quadrants 1 and 3 leave, at the bottom edge only 0 and 2. The quadrants
 of a region leave in the order 0, 1, 2, 3. Horizontal chroma beats may leave between them, but no quadrant

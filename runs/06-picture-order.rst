@@ -20,18 +20,18 @@ have moved by 0.4 um, since the script derived it from the cell area.
 The flow ran from synthesis on RTL 110cf07 with the flow of commit c0bc267 and the power grid of
 *Static drop: M8 and M9 straps every 10 um*.
 
-=========== ========= ====== ========= ==============================================================
-Stage       WNS       TNS    Hold      Notes
-=========== ========= ====== ========= ==============================================================
-synthesis   --        --     --        91,466 cells, 24,576 flops after scan
-floorplan   --        --     --        frozen outline, 55.8% after scan, 56.3% with taps
-place       +40.3 ps  0      -3.4 ps   58% (estimate parasitics)
-cts         +33.0 ps  0      -52.6 ps  register latency 280 to 310 ps, skew 30.3 ps; 119 hold buffers
-route       -27.8 ps  -0.3 ns +0.5 ps  on global routes; 8,808 hold buffers; 0 router violations
-finish      +14.1 ps  0      -7.2 ps   extracted
-eco         +14.1 ps  0      +5.3 ps   4,363 hold buffers for the 3 ps margin, 8,648 nets rerouted,
-                                       40,116 um2, 60%
-=========== ========= ====== ========= ==============================================================
+=========== ========= ======== ========= ==============================================================
+Stage       WNS       TNS      Hold      Notes
+=========== ========= ======== ========= ==============================================================
+synthesis   --        --       --        91,466 cells, 24,576 flops after scan
+floorplan   --        --       --        frozen outline, 55.8% after scan, 56.3% with taps
+place       +40.3 ps  0        -3.4 ps   58% (estimate parasitics)
+cts         +33.0 ps  0        -52.6 ps  register latency 280 to 310 ps, skew 30.3 ps; 119 hold buffers
+route       -27.8 ps  -0.31 ns +0.5 ps   on global routes; 8,808 hold buffers; 0 router violations
+finish      +14.1 ps  0        -7.2 ps   extracted
+eco         +14.1 ps  0        +5.3 ps   4,363 hold buffers for the 3 ps margin, 8,648 nets rerouted,
+                                         40,116 um2, 60%
+=========== ========= ======== ========= ==============================================================
 
 Global routing left 6,156 tracks over the router's adjusted capacity on 5,569 gcell edges
 (``congestion_repaired.rpt``), all with free tracks; detailed routing left no violation.
@@ -40,15 +40,62 @@ Sign-off
 --------
 
 The sign-off command ran in full on this layout with the configuration of commit 41467cd, from a
-worktree of that commit (``build/signoff/full7``):
+worktree of that commit, in 85 minutes with 12 cores (``build/signoff/full7``). It signed the design off:
 
 ::
 
-    PASS  slack        36 of 36 items passed
-          setup func SS  +21.2 ps      hold func FF  +5.0 ps      hold shift FF  +5.0 ps
-    PASS  ir           drop/VDD 1.42%, drop/VSS 1.81% (at most 2)
-    PASS  lvs, drc, grid, placement, macros, electrical, parasitics, corners, power
-    PASS  bench, coverage, mutants (30 of 30, control set 18 of 20), gatesim, equiv, rtl, crossings, structure
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 78 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 103 s
+    PASS  design       14 of 14 items passed, 145 s
+    PASS  placement    4 of 4 items passed, 206 s
+    PASS  coverage     3 of 3 items passed, 222 s
+    PASS  equiv        6 of 6 items passed, 225 s
+    PASS  crossings    5 of 5 items passed, 230 s
+    PASS  grid         7 of 7 items passed, 262 s
+    PASS  mutants      2 of 2 items passed, 348 s
+    PASS  gatesim      24 of 24 items passed, 558 s
+    PASS  lvs          7 of 7 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 855 s
+    PASS  rtl          7 of 7 items passed, 913 s
+    PASS  electrical   13 of 13 items passed, 1537 s
+    PASS  parasitics   3 of 3 items passed, 1537 s
+    PASS  macros       11 of 11 items passed, 1541 s
+    PASS  slack        36 of 36 items passed, 1542 s
+    PASS  corners      11 of 11 items passed, 1542 s
+    PASS  power        3 of 3 items passed, 1739 s
+    PASS  exceptions   3 of 3 items passed, 4520 s
+    PASS  clocks       10 of 10 items passed, 4521 s
+    PASS  constrained  19 of 19 items passed, 4522 s
+    PASS  sdc          22 of 22 items passed, 4522 s
+    PASS  ir           2 of 2 items passed, 4612 s
+    PASS  routing      5 of 5 items passed, 5118 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dbf_stitcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's figures went to ``runs/signoff.csv`` (``--record``). The main ones:
+
+=================================  ==============================
+Figure                             Value
+=================================  ==============================
+Setup slack, ``func`` at SS        +21.2 ps (shift mode +958.7 ps)
+Hold slack, FF, both modes         +5.0 ps
+Static drop                        VDD 1.42%, VSS 1.81%
+Power, steady window of workload   124.3 mW (macros at the limits' figures)
+Timed endpoints                    127,692; 5 exceptions on 20 endpoints
+Mutants                            30 of 30; control set 18 of 20
+=================================  ==============================
+
+The timing audit behind clocks, sdc, constrained and exceptions took about 50 minutes at the slow corner
+of each mode. The first two whole runs never reached its end, because they were stopped at a time limit
+of 100 minutes that was set on the run; this one ran without a limit.
 
 The mutants that survived the frozen RTL's run in the tracker's pairing logic (the window constant and a
 pair taken without a crossing slot) are now caught by the bench. The two survivors left are in the

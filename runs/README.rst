@@ -26,7 +26,8 @@ Picture-order sign-off    41467cd      sign-off         +21.2 ps    0          +
                           110cf07)
 Late change (ECO)         c4538cd      ECO, GDS         +13.9 ps    0          +5.3 ps     --                  0 router    40,119 um2
                           (on the                       (flow)                 (flow)
-                          layout above)
+                          layout
+                          above)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records

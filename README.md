@@ -38,7 +38,19 @@ macros' power is the limits' figure, so those slacks and the IR drop are estimat
 
 ## Status
 
-SIGNOFF_STATUS
+Signed off: **SIGNOFF PASS** for `dbf_stitcher`, in one whole run of the sign-off command on the layout
+of the frozen RTL (commit 110cf07) with the flow of commit c0bc267 and the configuration of commit 41467cd
+(runs/06-picture-order.rst, figures in runs/signoff.csv). All 28 checks that apply passed, and the pending
+list is empty. The own checks (`make own-checks`) pass on the same layout: SLVT share, utilization, clock
+tree, pin sides, the four-state reset check and a shift through all eight chains.
+
+Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
+with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
+flow through routing, ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage and
+its own sign-off configuration.
+
+The late change is built and proved equal to its changed RTL (runs/07-late-change.rst), but its whole
+sign-off run had not reported when this README was written, so the late build is not signed off.
 
 Open:
 
