@@ -16,5 +16,5 @@ reason = "the late change is an ECO that keeps the frozen outline and pins"
 
 # At most 3% of the frozen layout's 123,908 placed cells may move
 [[goal]]
-figure = "frozen_cells_moved"
+figure = "cells_moved"
 max = 3717
