@@ -51,7 +51,8 @@ Results
 -------
 
 The change was built on the frozen layout of RTL 110cf07 (``make late``). These are the stage's own
-figures, on the flow's extraction; the sign-off figures of the late build are in the run records.
+figures, on the flow's extraction. The sign-off run of the late build measured 0 cells moved, setup
++21.1 ps and hold +5.0 ps (*Late change as an ECO* in the run records).
 
 =================================  ==============================================================
 Figure                             Value

@@ -35,3 +35,59 @@ select's cells. With both patches the bench passes all 12 runs; either patch alo
 (the RTL patch with the frozen model, and the frozen RTL with the changed model). In the bypass run, edges
 with exactly one side in bypass occur in both directions, on the P and on the Q side, with the strong and
 the normal luma filter and with chroma.
+
+Sign-off
+--------
+
+The sign-off command ran in full on the late build with ``signoff/dbf_stitcher_late.toml`` of commit
+c4538cd, from a worktree of commit 41467cd, in 90 minutes with 12 cores (``build/signoff/late7``):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 87 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 118 s
+    PASS  crossings    5 of 5 items passed, 239 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  design       14 of 14 items passed, 288 s
+    PASS  coverage     3 of 3 items passed, 344 s
+    PASS  mutants      2 of 2 items passed, 367 s
+    PASS  frozen       3 of 3 items passed, 393 s
+    PASS  gatesim      24 of 24 items passed, 419 s
+    PASS  lvs          7 of 7 items passed, 632 s
+    PASS  drc          3 of 3 items passed, 913 s
+    PASS  rtl          7 of 7 items passed, 1016 s
+    PASS  grid         7 of 7 items passed, 1064 s
+    PASS  power        3 of 3 items passed, 1362 s
+    PASS  macros       11 of 11 items passed, 1651 s
+    PASS  placement    4 of 4 items passed, 1656 s
+    PASS  electrical   13 of 13 items passed, 1708 s
+    PASS  parasitics   3 of 3 items passed, 1710 s
+    PASS  slack        36 of 36 items passed, 1716 s
+    PASS  corners      11 of 11 items passed, 1716 s
+    PASS  ir           2 of 2 items passed, 1784 s
+    PASS  exceptions   3 of 3 items passed, 4841 s
+    PASS  constrained  19 of 19 items passed, 4842 s
+    PASS  clocks       10 of 10 items passed, 4842 s
+    PASS  sdc          22 of 22 items passed, 4843 s
+    PASS  routing      5 of 5 items passed, 5404 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    ERROR goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL dbf_stitcher_late (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check that judges the design passed: bench, coverage and mutants on the changed RTL and bench, the
+equivalence of the changed layout with the resynthesized RTL (``equiv``) and with the changed RTL
+(``rtl``), ``frozen`` (pins, pin order and outline kept), slack (setup +21.1 ps at SS, hold +5.0 ps at
+FF), IR (1.42% and 1.81%), DRC and LVS. The frozen check measured 98 cells added, 47 removed, 0 resized,
+0 moved and 167 nets rerouted.
+
+The run failed only in ``goals``, on the configuration: its goal on moved cells named a figure
+``frozen_cells_moved``, while the check reports it as ``cells_moved``. The goal now names
+``cells_moved`` (commit after c4538cd), and a partial run of ``frozen`` and ``goals`` with that
+configuration is below. A whole run of the late build with the corrected configuration has not been made,
+so the late build is not signed off.

@@ -24,9 +24,9 @@ Frozen RTL sign-off       831109c      sign-off         +39.5 ps    0          +
 Picture-order sign-off    41467cd      sign-off         +21.2 ps    0          +5.0 ps     6,156 tracks on     0 router,   40,116 um2
                           (RTL                          (sign-off)             (sign-off)  5,569 edges         deck pass
                           110cf07)
-Late change (ECO)         c4538cd      ECO, GDS         +13.9 ps    0          +5.3 ps     --                  0 router    40,119 um2
-                          (on the                       (flow)                 (flow)
-                          layout
+Late change (ECO)         c4538cd      sign-off         +21.1 ps    0          +5.0 ps     --                  0 router,   40,119 um2
+                          (on the      (goals           (sign-off)             (sign-off)                      deck pass
+                          layout       misnamed)
                           above)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 

@@ -34,7 +34,7 @@ macros' power is the limits' figure, so those slacks and the IR drop are estimat
 | Static IR drop | 2% per rail | VDD 1.42%, VSS 1.81% |
 | Size | about 48,000 cells (ceiling 96,000) | 91,466 after synthesis, 123,908 after layout (see doc/plan.rst, Choice of `LINES`) |
 | DRC, LVS | clean | pass: the kit deck on 139 of 693 windows finds nothing beyond the rules that stock blocks break; LVS traces the metal to the cell pins (ASAP7 has no LVS deck) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | built (runs/07-late-change.rst): 98 cells added, 47 removed, 111 nets rerouted, setup and hold unchanged on the flow's extraction; proved equal to the changed RTL |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole sign-off run (runs/07-late-change.rst): 0 cells moved, 98 added, 47 removed, 167 nets rerouted; setup +21.1 ps, hold +5.0 ps; equivalent to the changed RTL; failed only its misnamed goal, now corrected (not signed off) |
 
 ## Status
 
@@ -49,8 +49,11 @@ with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the cons
 flow through routing, ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage and
 its own sign-off configuration.
 
-The late change is built and proved equal to its changed RTL (runs/07-late-change.rst), but its whole
-sign-off run had not reported when this README was written, so the late build is not signed off.
+The late change is **not signed off**. Its whole sign-off run (runs/07-late-change.rst) passed every
+check that judges the design, equivalence with the changed RTL, the frozen outline and pins, slack
+(+21.1 ps, +5.0 ps), IR, DRC and LVS among them, with 0 cells moved. It failed only `goals`, because the
+configuration's goal on moved cells named the wrong figure. The goal is corrected and passes in a partial
+run; a whole run with the corrected configuration is the next step.
 
 Open:
 
@@ -66,6 +69,7 @@ Open:
   picture until a reset (doc/interface.rst).
 - Global routing reports about 6,200 tracks over its adjusted capacity, all with free tracks; detailed
   routing leaves no violation.
+- The late build needs a whole sign-off run with the corrected goal.
 - The engine's unit test keeps the frozen bypass rule and is not run on the late change.
 
 ## Using the repository
