@@ -88,6 +88,16 @@ FF), IR (1.42% and 1.81%), DRC and LVS. The frozen check measured 98 cells added
 
 The run failed only in ``goals``, on the configuration: its goal on moved cells named a figure
 ``frozen_cells_moved``, while the check reports it as ``cells_moved``. The goal now names
-``cells_moved`` (commit after c4538cd), and a partial run of ``frozen`` and ``goals`` with that
-configuration is below. A whole run of the late build with the corrected configuration has not been made,
-so the late build is not signed off.
+``cells_moved``, and a partial run of ``frozen`` and ``goals`` with that
+configuration (commit 62aa9ca) followed, with the bench so that every goal has its figure
+(``build/signoff/late7_goals2``):
+
+::
+
+    PASS  bench        15 of 15 items passed, 95 s
+    PASS  frozen       3 of 3 items passed, 233 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PARTIAL dbf_stitcher_late (not signed off): 3 passed; not run: lock, design, coverage, ...
+
+A whole run of the late build with the corrected configuration has not been made, so the late build is
+not signed off.
