@@ -62,10 +62,5 @@ late-prove:
 # Own checks of the late build; utilization is the frozen floorplan's and does not change
 .PHONY: late-own-checks
 late-own-checks:
-	@failed=""; \
-	for check in check-slvt check-clock check-pins check-scan; do \
-		$(MAKE) --no-print-directory FLOW_BUILD=$(LATE_BUILD) $$check || failed="$$failed $$check"; \
-	done; \
-	$(MAKE) --no-print-directory FILE_LIST=$(LATE_SOURCE)/rtl/files.f check-reset || failed="$$failed check-reset"; \
-	if [ -n "$$failed" ]; then echo "late-own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "late-own-checks: PASS"
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(LATE_BUILD) FILE_LIST=$(LATE_SOURCE)/rtl/files.f \
+		OWN_CHECKS="check-slvt check-clock check-pins check-scan check-reset" own-checks
