@@ -5,6 +5,7 @@
 set clock_period 1000
 source constraints/clock.tcl
 source constraints/ports.tcl
+source constraints/drive.tcl
 
 # Scan ports, with an ingress budget at the functional period
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]

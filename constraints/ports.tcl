@@ -1,9 +1,5 @@
 # Functional ports
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

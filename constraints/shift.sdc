@@ -3,6 +3,7 @@
 set clock_period 10000
 source constraints/clock.tcl
 source constraints/ports.tcl
+source constraints/drive.tcl
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
