@@ -17,7 +17,7 @@ LOGS := $(FLOW_BUILD)/logs
 key = $(shell { echo '$(1)'; cat $(sort $(wildcard $(2))); } | sha256sum | cut -c1-16)
 
 rtl_sources := $(filter-out +incdir% -I%,$(shell sed -e 's://.*::' $(FILE_LIST) 2>/dev/null))
-constraint_files := constraints/clock.tcl constraints/ports.tcl $(FLOW_SDC)
+constraint_files := constraints/clock.tcl constraints/ports.tcl constraints/drive.tcl $(FLOW_SDC)
 common_inputs := tools/tools.mk tools/layout_hooks.tcl flow/kit.tcl flow/setup.tcl $(constraint_files)
 
 synth_key := $(call key,,$(FILE_LIST) $(rtl_sources) tools/synth.tcl tools/tools.mk flow/kit.tcl $(constraint_files))
@@ -86,6 +86,11 @@ views: $(eco_stamp)
 		echo "views: $$corner"; \
 		FLOW_CORNER=$$corner $(call layout,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/views_$$corner.log; echo "views: $$corner failed"; exit 1; }; \
+	done
+	@for mode in func shift; do \
+		echo "views: constraints of $$mode"; \
+		FLOW_MODE=$$mode $(call layout,flow/mode_sdc.tcl) > $(LOGS)/mode_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(LOGS)/mode_sdc_$$mode.log; echo "views: constraints of $$mode failed"; exit 1; }; \
 	done
 
 # Draw the placed layout for the run records

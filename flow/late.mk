@@ -76,6 +76,11 @@ late-views: late
 		FLOW_BUILD=$(LATE_BUILD) FLOW_CORNER=$$corner $(call layout,flow/views.tcl) > $(LATE_BUILD)/logs/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LATE_BUILD)/logs/views_$$corner.log; echo "late-views: $$corner failed"; exit 1; }; \
 	done
+	@for mode in func shift; do \
+		echo "late-views: constraints of $$mode"; \
+		FLOW_BUILD=$(LATE_BUILD) FLOW_MODE=$$mode $(call layout,flow/mode_sdc.tcl) > $(LATE_BUILD)/logs/mode_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(LATE_BUILD)/logs/mode_sdc_$$mode.log; echo "late-views: constraints of $$mode failed"; exit 1; }; \
+	done
 
 late-image: late
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(LATE_BUILD)/final.def FLOW_IMAGE=$(LATE_BUILD)/final.png \

@@ -16,7 +16,11 @@ ROUTING_LAYERS = [f'M{index}' for index in range(1, 10)]
 
 REQUIRED_KINDS = ('gds', 'def', 'netlist', 'spef', 'lef', 'liberty_slow', 'liberty_fast', 'sdc', 'sdc_source',
                   'pin_order', 'signoff_summary')
-REQUIRED_SDC = ('constraints/func.sdc', 'constraints/shift.sdc')
+# The written constraints of each mode, which source nothing, and the mode files that they come from
+REQUIRED_SDC = ('dbf_stitcher_func.sdc', 'dbf_stitcher_shift.sdc', 'constraints/func.sdc', 'constraints/shift.sdc')
+# Ports that carry no port budget: the clock, and the reset, which a delay limit bounds; a mode also
+# leaves the ports that it holds by case analysis without one
+UNBUDGETED_PORTS = ('clk', 'rst_n')
 
 # Operating points of the kit's slow and fast corners
 CORNERS = {'liberty_slow': (0.63, 100.0), 'liberty_fast': (0.77, 0.0)}
@@ -640,6 +644,58 @@ def check(folder):
                 absent.append(name)
         report.item(not absent, 'sdc', f'{relative} sources {" ".join(absent)}, which is not handed over' if absent
                     else f'{relative}: what it sources from the project is handed over')
+
+    # Written constraints: self-contained, one clock on the clock port, and a budget on every other signal
+    # port, each counted from a register clock pin of the handed-over netlist
+    netlist_text = None
+    if one('netlist') is not None:
+        netlist_text = one('netlist').read_text()
+    for path in files.get('sdc', []):
+        relative = path.relative_to(folder)
+        # write_sdc continues long commands with a backslash at the end of the line
+        commands = [line for line in path.read_text().replace('\\\n', ' ').splitlines() if line.strip()]
+        faults = []
+        sourced = [line.split()[1] for line in commands if re.match(r'\s*source\s', line)]
+        if sourced:
+            faults.append(f'sources {" ".join(sourced)}')
+        if not any(re.match(r'create_clock\s+-name\s+clk\s.*\[get_ports \{clk\}\]', line) for line in commands):
+            faults.append('no create_clock of clk on the port clk')
+        budgeted = set()
+        references = set()
+        unreferenced = 0
+        held = set()
+        for line in commands:
+            if re.match(r'set_case_analysis\s', line):
+                for group in re.findall(r'\[get_ports \{([^}]+)\}\]', line):
+                    held.update(group.split())
+            if not re.match(r'set_(input|output)_delay\s', line):
+                continue
+            reference = re.search(r'-reference_pin \[get_pins \{([^}]+)\}\]', line)
+            if reference:
+                references.add(reference.group(1))
+            else:
+                unreferenced += 1
+            for group in re.findall(r'\[get_ports \{([^}]+)\}\]', line):
+                budgeted.update(group.split())
+        if unreferenced:
+            faults.append(f'{unreferenced} port budgets without a reference pin')
+        if layout:
+            signal_ports = {name for name, pin in layout['pins'].items() if pin['use'] not in ('POWER', 'GROUND')}
+            unknown = sorted(budgeted - signal_ports)
+            if unknown:
+                faults.append(f'budgets on ports that the DEF lacks: {" ".join(unknown[:5])}')
+            bare = sorted(signal_ports - budgeted - held - set(UNBUDGETED_PORTS))
+            if bare:
+                faults.append(f'{len(bare)} ports without a budget: {" ".join(bare[:5])}')
+        if netlist_text is not None:
+            absent = sorted(pin for pin in references if pin.rsplit('/', 1)[0] not in netlist_text)
+            if absent:
+                faults.append(f'reference pins on instances that the netlist lacks: {" ".join(absent[:3])}')
+        else:
+            faults.append('no netlist to find the reference pins in')
+        report.item(not faults, 'sdc', f'{relative}: ' + '; '.join(faults) if faults else
+                    f'{relative}: sources nothing, clock clk, {len(budgeted)} ports with budgets from '
+                    f'{len(references)} reference pins of the netlist, {len(held)} held by case analysis')
 
     # Pin order: every signal pin once, on its layer and at its offset
     path = one('pin_order')

@@ -157,12 +157,19 @@ def main():
         take(build / f'{DESIGN}_{corner}.lib', f'{DESIGN}_{corner}.lib', f'liberty_{corner}', made_from,
              f'{run} views', note)
 
-    # Constraints of each mode, with the files they source
+    # Constraints of each mode as written on this layout, which source nothing
+    for mode in MODES:
+        take(build / f'{DESIGN}_{mode}.sdc', f'{DESIGN}_{mode}.sdc', 'sdc', made_from, f'{run} views',
+             f'mode {mode}, written from constraints/{mode}.sdc on this layout: each port budget counts from '
+             f'the register clock pin that the mode file chose on it')
+
+    # The mode files themselves, with the files they source, for their reasons and comments
     users = {}
     queue = []
     for mode in MODES:
         sdc = Path('constraints') / f'{mode}.sdc'
-        take(sdc, str(sdc), 'sdc', source_commit(head, sdc), 'source tree', f'mode {mode}')
+        take(sdc, str(sdc), 'sdc_source', source_commit(head, sdc), 'source tree',
+             f'mode {mode}, as the sign-off run reads it')
         queue.append(sdc)
     while queue:
         sdc = queue.pop(0)
