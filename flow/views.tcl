@@ -1,11 +1,12 @@
 # Abstract views
 
 # Each corner's timing view is written in a session of its own, because a session with several corners gives
-# the fast view the slow clock-to-output.
+# the fast view the slow clock-to-output. The views read constraints/views.sdc, which sets no driving cell
+# on the inputs, because a timing model counts that cell into every arc from an input.
 source flow/kit.tcl
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set views_sdc [expr {[info exists ::env(FLOW_VIEWS_SDC)] ? $::env(FLOW_VIEWS_SDC) : "constraints/func.sdc"}]
+set views_sdc [expr {[info exists ::env(FLOW_VIEWS_SDC)] ? $::env(FLOW_VIEWS_SDC) : "constraints/views.sdc"}]
 switch $corner {
     slow { set libs $slow_libs }
     fast { set libs $fast_libs }
