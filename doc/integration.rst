@@ -98,6 +98,11 @@ Ports                                        Outside share     Note
 Every port is timed with a BUFx4_ASAP7_75t_R as its driver and a load of 4 fF. Drive the inputs with
 nothing weaker and keep the outputs' loads near that value, or re-time the block with your own.
 
+The hand-off gives each mode's constraints as written on the final layout (``dbf_stitcher_func.sdc`` and
+``dbf_stitcher_shift.sdc``). They hold these budgets, with each one counted from one register clock pin that
+lies near the mean arrival, and they source no other file. The hand-off Liberty views are written without
+the driving cell, so an arc from an input starts at the pin; your own driver and wire add to it.
+
 ``wb_ready`` is the one input that reaches logic without a pin register, because a registered copy would
 drop a beat or halve the rate. Its 470 ps inside leave no room to spare, so its outside share cannot
 grow.
@@ -109,8 +114,10 @@ The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode
 shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
 inside, in which the macros are clocked ahead of the registers. At the slow corner, in the signed-off
 layout, the registers' clock arrives 302.9 to 347.0 ps after the ``clk`` pin (mean 321.8 ps, 44.1 ps of
-spread) and the macros' 195.4 to 209.2 ps after it, so the macros lead by about 118 ps. The fast corner was
-not measured by the project's clock check. The hand-off Liberty views give the delay from the ``clk`` pin
+spread) and the macros' 195.4 to 209.2 ps after it, so the macros lead by about 118 ps. At the fast corner
+the registers' clock arrives 172.0 to 210.2 ps after the pin (mean 187.5 ps, 38.2 ps of spread) and the
+macros' 117.6 to 125.9 ps, a lead of about 66 ps. These are the project's clock check (``make check-clock``,
+derates off) on the layout of release 1.0. The hand-off Liberty views give the delay from the ``clk`` pin
 to the registers' mean arrival at each corner. Balance your tree to that delay, so that the
 neighbouring cores' and write buffer's registers see the edge that the budgets assume.
 
@@ -208,6 +215,44 @@ the block's own share, and the drop from the package down to the bumps must be b
 The signed-off layout drops 1.55% on VDD and 1.87% on VSS for 123.9 mW. These figures rest on the macros'
 stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
 whose views are typical only.
+
+Keep-outs and halos
+-------------------
+
+The abstract obstructs M1 to M9 over the whole die, so route nothing of the chip's across the block; reach
+its pins from outside the die edge. The signal pins lie on the die edge, on M4 (west and east edges) and
+M5 (south and north edges); the core starts four rows (1.08 um) inside the die, so the block needs no halo
+of its own outside the die. Leave a routing channel along each pin edge for the wires to the pins: each of the
+west and east edges holds 272 pins over 206 um. The M8 and M9 straps of the block's grid are its supply
+pins, which the chip's grid joins from above.
+
+Inside, each SRAM macro has a 1.0 um keep-out for standard cells, and the north wall's pairs of macros face
+8 um pin channels; these are the block's own and need nothing from the chip.
+
+Rules for the cores' software
+-----------------------------
+
+The *Stitcher interface* specification gives the rules in full. Three of them restrict what the cores'
+software may do, and the block does not recover from breaking them:
+
+* Layouts: a configuration is refused with error code 3 if a point where a vertical boundary ends on, or
+  passes, a horizontal boundary lacks a horizontal span on either side of it. One region of the full
+  height beside two stacked regions is such a layout; bands that are each split vertically are accepted.
+  The refused picture's data is still accepted and discarded.
+* Format errors: a picture whose only owner loses its configuration packet to a format error holds every
+  later picture until a reset, because configurations are taken in picture order.
+* Middle slices: a core whose region lies between two horizontal spans must send its side of a column's
+  upper span before its side of the same column's lower span. Decoding top to bottom gives this order; the
+  other order can leave the core held by ``ready`` behind its own later data, and the stitcher then stops.
+
+Which figures are estimates
+---------------------------
+
+The SRAM macros have typical timing views only, which the sign-off run derates by 10% at each corner, and
+their power is the stated figure of the limits. So every slack on a path that starts or ends at a macro, the
+hand-off Liberty arcs that pass through a macro (the manifest lists them for each view), the static IR drop
+and the power are estimates. The register-to-register and port timing outside the macros, the clock
+arrivals, the outline and the pins are measured on the layout.
 
 Late change
 -----------

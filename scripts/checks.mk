@@ -28,8 +28,10 @@ check-slvt:
 check-utilization:
 	python3 scripts/utilization.py $(FLOW_BUILD)/scan.def --lef $(kit_lefs)
 
+# The limits hold at both corners; the fast corner's arrivals also serve the integration notes.
 check-clock:
 	scripts/clock_tree.sh $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef constraints/func.sdc
+	CHECK_CORNER=fast scripts/clock_tree.sh $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef constraints/func.sdc
 
 check-pins:
 	python3 scripts/pin_sides.py $(FLOW_BUILD)/final.def

@@ -4,7 +4,7 @@
 set -uo pipefail
 
 build=${CHECK_BUILD:-build/checks}
-log=$build/clock.log
+log=$build/clock_${CHECK_CORNER:-slow}.log
 mkdir -p "$build"
 
 echo "clock: log $log"

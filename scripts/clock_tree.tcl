@@ -21,15 +21,21 @@ foreach {variable fallback} {CHECK_DEF build/flow/final.def CHECK_SPEF build/flo
     set input($variable) $path
 }
 
-# Read the views, the routed design and its parasitics at the slow corner
+# Read the views, the routed design and its parasitics at one corner, slow unless CHECK_CORNER says fast
 source flow/kit.tcl
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+switch $corner {
+    slow { set corner_libs $slow_libs }
+    fast { set corner_libs $fast_libs }
+    default { fail "CHECK_CORNER must be slow or fast, not $corner" }
+}
 puts "clock: reading $input(CHECK_DEF) and $input(CHECK_SPEF)"
 if {[catch {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach lib [concat $slow_libs $macro_libs] {
+    foreach lib [concat $corner_libs $macro_libs] {
         read_liberty $lib
     }
     puts "clock: views read"
@@ -97,7 +103,7 @@ set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
 set skew [expr {$last - $first}]
 set macro_values [lsort -real [lmap entry $macro_arrivals { lindex $entry 1 }]]
 
-puts "clock: slow corner, rising edge, derates off, times in ps"
+puts "clock: $corner corner, rising edge, derates off, times in ps"
 puts [format "clock: %-10s %6s %8s %8s %8s %8s" group pins min mean max spread]
 puts [format "clock: %-10s %6d %8.1f %8.1f %8.1f %8.1f" registers [llength $sorted] $first $mean $last $skew]
 puts [format "clock: %-10s %6d %8.1f %8.1f %8.1f %8.1f" macros [llength $macro_values] \
