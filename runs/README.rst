@@ -31,6 +31,10 @@ Late change (ECO)         c4538cd      sign-off         +21.1 ps    0          +
 Hold by scan order        23306da      sign-off         +14.9 ps    0          +6.8 ps     8,360 tracks on     0 router,   39,302 um2
                           (RTL                          (sign-off)             (sign-off)  6,243 edges         deck pass
                           4f2c6d2)                                                         before repair
+Release run               df96199      sign-off         +5.1 ps     0          +6.9 ps     as above            0 router    as above
+                          (clean       (4 timing        (flow)                 (flow)
+                          checkout)    checks timed
+                                       out)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -44,3 +48,4 @@ Records
 * `Picture order and the second sign-off <06-picture-order.rst>`_
 * `Late change as an ECO <07-late-change.rst>`_
 * `Hold at its cause: scan order by clock branch <08-hold-and-congestion.rst>`_
+* `Release run from a clean checkout <09-release-run.rst>`_

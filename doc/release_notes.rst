@@ -1,0 +1,80 @@
+Stitcher release notes
+======================
+
+Release 1.0
+-----------
+
+Status: **not released**. Release 1.0 is one ``make signoff`` on a clean checkout with an empty build
+folder, which builds both builds below to GDS, runs the whole sign-off run of each, the own checks, the pin
+order checks and ``make handoff``, and gives SIGNOFF PASS for both. The run made from commit df96199 built
+both builds, but the frozen build's whole run failed four timing checks on a tool time-out alone
+(record *Release run from a clean checkout*). The time-out was doubled in commit 2228801, and the whole
+runs were then made one at a time on the same builds, as that record says. Release 1.0 is made by the
+next ``make signoff`` that passes from a clean checkout.
+
+What it holds
+~~~~~~~~~~~~~
+
+Two builds of ``dbf_stitcher`` on one floorplan, outline and pin order:
+
+``dbf_stitcher``
+    The frozen RTL: the tile-boundary deblocking stitcher as the *Stitcher interface* specification states
+    it, four filter lines (``LINES`` = 4, the only value implemented), 17 SRAM macros, eight scan chains of
+    3,072 flops.
+
+``dbf_stitcher_late``
+    The late change (keep only the bypass side unmodified), built as an ECO on the frozen layout
+    (*Late change: the bypass side alone is kept*). Its views replace the frozen build's at the top
+    without other change.
+
+For each build, ``make handoff`` gathers into ``build/handoff/``: the GDS, DEF, netlist, SPEF, LEF abstract,
+Liberty views at the slow and fast corners, each mode's constraints as written on the layout
+(``func`` and ``shift``) with the mode files they come from, the pin order (*Stitcher pin order*), and the
+summary of the build's whole sign-off run, with a manifest that gives each file's sha256, commit and run.
+The read-back check of the hand-off passes for both builds.
+
+Sign-off
+~~~~~~~~
+
+The frozen layout that the release run rebuilt is identical in every printed figure to the layout of flow
+23306da, which has SIGNOFF PASS in one whole run: setup slack +14.9 ps at the slow corner, hold +6.8 ps,
+static IR drop 1.55% on VDD and 1.87% on VSS, power 123.9 mW (record *Hold at its cause: scan order by
+clock branch*). In the release run, its whole run passed 24 checks and failed sdc, exceptions, clocks and
+constrained on a time-out. The own checks pass on both builds.
+
+The late change's whole sign-off run on the release run's build is recorded in *Release run from a clean
+checkout*.
+
+Known restrictions
+~~~~~~~~~~~~~~~~~~
+
+* Configurations in which a point where a vertical boundary meets a horizontal one lacks a horizontal span
+  on either side (one region of the full height beside two stacked regions) are refused with error code 3.
+* A picture whose only owner loses its configuration packet to a format error holds every later picture
+  until a reset.
+* A core whose region is a middle slice must send its side of a column's upper horizontal span before its
+  side of the lower one; the other order can stop the stitcher.
+* Only ``LINES`` = 4 is implemented; the RTL refuses any other value at elaboration.
+* The SRAM macros have typical timing views only and a stated power figure, so macro path slacks, the
+  Liberty arcs through the macros (listed in the manifest), the IR drop and the power are estimates. The
+  GDS holds the macros as black boxes, because the kit has no layout for them.
+* The kit has one set of extraction rules, so one SPEF serves the slow and the fast corner.
+* The LEF abstract obstructs M1 to M9 over the whole die, over the pin shapes too, as OpenROAD's abstract
+  writer does; a router that does not reach pins under an obstruction needs the obstruction cut back
+  around them.
+* Each scan flop inverts, and the chain order follows the clock tree, so it changes with the layout.
+* Hold slack at sign-off is +6.8 ps; the block's hold inside a flat chip-level timing can read a few ps
+  worse than alone.
+
+Open items
+~~~~~~~~~~
+
+* Release 1.0 itself: one ``make signoff`` from a clean checkout that gives SIGNOFF PASS for both builds.
+* Hold buffers: 3,755 against an aim of 2,000; the functional paths between gated clock branches and the
+  input ports hold about 3,000 of them.
+* Global routing overflow: 8,360 tracks before repair, all horizontal, with free tracks on every edge and
+  no violation after detailed routing.
+* Size: 91,466 cells after synthesis at ``LINES`` = 4, about twice the first estimate of 48,000 and under
+  the ceiling of 96,000.
+* The hand-off manifest names the commit checked out when it is gathered, not the one the build was made
+  from.

@@ -1,0 +1,89 @@
+Release run from a clean checkout
+=================================
+
+One ``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` was started on a clean clone of commit df96199
+with an empty build folder, on 2026-12-22. It was meant to be release 1.0.
+
+The builds
+----------
+
+The flow rebuilt both builds from the RTL in about 20 minutes at four threads, views and the late change
+included. The frozen layout came out equal in every figure that the flow and the own checks print to the
+layout of flow 23306da (runs/08-hold-and-congestion.rst), as expected at a pinned thread count, since no
+input of the layout stages changed in content (the commit that moved the ports' drive into
+``constraints/drive.tcl`` changes no constraint):
+
+::
+
+    eco: before, setup -14.7 ps, hold 6.9 ps, 0 limit violations
+    eco: 251 nets routed again
+    eco: after, setup 5.1 ps, hold 6.9 ps
+    late_change: 100 cells added (4 ties), 48 removed, 480 load pins moved to a side's copy
+    late_change: 113 nets routed again
+    late_change: late_routed, setup 5.1 ps, hold 6.9 ps
+
+Both equivalence proofs of the late change passed, and ``make bumps`` left the committed bump points
+unchanged. The views now come from ``constraints/views.sdc``, without an input driving cell, and each
+mode's constraints are written on the layout (``flow/mode_sdc.tcl``).
+
+The frozen build's whole run: a time-out
+----------------------------------------
+
+The whole sign-off run of the frozen build passed 24 checks and failed four, all on one time-out:
+
+::
+
+    PASS  slack        36 of 36 items passed, 3418 s
+    PASS  corners      11 of 11 items passed, 3418 s
+    ERROR sdc          0 of 1 items passed, 7125 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions   0 of 1 items passed, 7125 s
+    ERROR clocks       0 of 1 items passed, 7125 s
+    ERROR constrained  0 of 1 items passed, 7125 s
+    PASS  ir           2 of 2 items passed, 7261 s
+
+The timing audit behind sdc, exceptions, clocks and constrained reads every endpoint's constraints on one
+thread. It took about 52 minutes in the run of runs/07-late-change.rst and had not ended after the 60
+minutes of the default patience here, in a run whose other checks were also slower (drc ended at 1,863 s
+against 913 s there). The run was stopped during the routing check, so it printed no verdict. The
+configuration now doubles every time-out (``patience = 6``, commit 2228801), which changes no limit and no
+input of the builds: the commits between df96199 and 2228801 change the integration notes, the clock
+check and the two sign-off configurations only.
+
+So ``make signoff`` did not give SIGNOFF PASS for both builds in one run, and release 1.0 was not made.
+
+The late change's whole run
+---------------------------
+
+The whole run of the late change, with the configuration of commit 2228801, was started on the late
+build of this run. It had not ended when this record was written.
+
+The frozen build's timing checks again
+--------------------------------------
+
+A whole run of the frozen build does not fit in the time left after the late change's; the four
+timing checks were run again alone on it (``--only sdc,exceptions,clocks,constrained``, configuration of
+2228801), which is no sign-off. That run had not ended when this record was written.
+
+Own checks
+----------
+
+The rest of ``make signoff`` was run on the same builds from commit 2228801: ``make own-checks`` and
+``make late-own-checks`` pass (SLVT 11.42% of 112,924 cells in the frozen layout, utilization 55.83% at
+1.6000:1, 867 pins on their edges, the four-state reset check, a shift through all eight chains), as do
+``make late-unit`` (the engine's unit test under the changed bypass rule) and ``make check-pin-order`` on
+both builds. The clock check now measures both corners:
+
+::
+
+    clock: slow corner, rising edge, derates off, times in ps
+    clock: registers   24579    302.9    321.8    347.0     44.1
+    clock: macros         17    195.4    204.3    209.2     13.8
+    clock: fast corner, rising edge, derates off, times in ps
+    clock: registers   24579    172.0    187.5    210.2     38.2
+    clock: macros         17    117.6    121.9    125.9      8.3
+
+The hand-off was gathered from the frozen build and read back: every view passes, the written constraints
+source nothing and give 864 ports of the ``func`` mode (``scan_en`` held by case analysis) and 865 of the
+``shift`` mode a budget from one reference clock pin of the netlist. Its manifest names the checkout's
+commit, 2228801, and the key of the flow's last stage, which is the same for df96199.

@@ -16,7 +16,8 @@ group south-west of centre, ingress pins west and east, write-back pins south an
 
 Measured on the layout that the flow of commit 23306da builds from the RTL of commit 4f2c6d2 (the frozen
 RTL with `LINES` passed to the engine), in the whole sign-off run of runs/08-hold-and-congestion.rst
-(configuration of the same commit), unless the row says otherwise. Paths that touch the SRAM
+(configuration of the same commit), unless the row says otherwise. The flow of commits df96199 to the
+present rebuilds that layout from a clean checkout with the same figures (runs/09-release-run.rst). Paths that touch the SRAM
 macros rest on their typical-only timing views, and the macros' power is the limits' figure, so those
 slacks and the IR drop are estimates.
 
@@ -42,15 +43,17 @@ slacks and the IR drop are estimates.
 ## Status
 
 Signed off: **SIGNOFF PASS** for `dbf_stitcher` on the layout of the flow of commit 23306da, in one whole
-run of the sign-off command (28 checks passed, 98 minutes at 12 threads; runs/08-hold-and-congestion.rst,
-figures in runs/signoff.csv). The own checks pass on the same layout: SLVT share, utilization, clock tree,
-pin sides, the four-state reset check and a shift through all eight chains. The flow now orders the scan
-chains after the clock tree by clock gate and leaf, which took the hold buffers from 13,390 to 3,755 and
-the nets that the ECO stage reroutes from 8,648 to 251.
+run of the sign-off command (28 checks passed, 98 minutes at 12 threads; runs/08-hold-and-congestion.rst).
+The flow orders the scan chains after the clock tree by clock gate and leaf, which took the hold buffers
+from 13,390 to 3,755 and the nets that the ECO stage reroutes from 8,648 to 251.
 
-The late change, rebuilt on this layout, passes both equivalence proofs, the engine's unit test under the
-changed bypass rule and its own checks, but **its whole sign-off run had not ended** at this commit, so it
-is not signed off.
+**Release 1.0 has not been made.** One `make signoff` from a clean checkout of commit df96199 rebuilt both
+builds, the frozen layout identical in every printed figure to that of 23306da, but the frozen build's
+whole run failed four timing checks (sdc, exceptions, clocks, constrained) on the sign-off tool's 60-minute
+time-out alone, with the other 24 checks passed (runs/09-release-run.rst). Commit 2228801 doubles the
+time-out. On the same builds, from that commit: the own checks, the engine's unit test on the late change
+and the pin-order checks pass on both builds; the late change's whole run and a rerun of the four timing
+checks on the frozen build were started and **had not ended at this commit**.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
@@ -62,8 +65,8 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 
 Open:
 
-- The whole sign-off run of the late change on the layout of flow 23306da; release 1.0 from one
-  `make signoff` on a clean checkout has not been made.
+- Release 1.0: no `make signoff` from a clean checkout has yet given SIGNOFF PASS for both builds (above).
+  The late change has no finished whole sign-off run at this commit.
 - Hold buffers: 3,755 against an aim of 2,000. About 3,000 pad functional paths between gated clock
   branches and input ports; balancing the gated branches more closely was not tried.
 - Global routing overflow: 8,360 tracks before repair (6,774 before the scan reorder), all horizontal
@@ -77,10 +80,11 @@ Open:
   height beside stacked regions) are refused with code 3.
 - A picture whose only owner loses its configuration packet to a format error holds every later
   picture until a reset (doc/interface.rst).
-- The hand-off SDC sources the sign-off command's helper (`constraints/ports.tcl`), so it cannot be read
-  outside this machine as handed over. The LEF abstract's M9 obstruction covers the M9 power pins.
-- doc/integration.rst has the slow corner's clock arrivals, the straps, bump points and IR drop of the
-  signed-off layout, but not the fast corner's clock arrivals; there are no release notes.
+- The LEF abstract obstructs M1 to M9 over the whole die, over the pin shapes too (the signal pins on
+  M4 and M5, the power pins on M9); a router that does not reach pins under an obstruction needs it cut
+  back. The hand-off's constraints are now written on the layout and source nothing.
+- The hand-off manifest names the commit checked out when it is gathered, not the one the build was
+  made from; the key of the flow's last stage in its run column identifies the layout's inputs.
 - The tiling enumeration needs Verilator's `-fno-life`, without which this Verilator gave wrong counts in
   its testbench; whether the main bench meets the same fault was not checked.
 
@@ -97,7 +101,7 @@ Yosys, OpenROAD and KLayout. Run every command from the repository root.
 | `make unit` | unit benches of the reference model, the filter engine and the write-back path |
 | `make bench` | the top-level bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `scan`, `place_global`, `stitch`, `place`, `cts`, `route`, `finish`, `eco` | layout stages; each saves a database and a DEF in `build/flow/` and runs again only when the content of its inputs changes |
-| `make views`, `make image` | hand-off Liberty (slow and fast) and LEF of the final layout, and the layout picture |
+| `make views`, `make image` | hand-off Liberty (slow and fast, each from a session of its own and without an input driving cell), LEF, and each mode's constraints as written on the final layout; the layout picture |
 | `make late`, `late-views`, `late-image`, `late-prove` | the late change on the frozen layout (doc/late_change.rst), its views and picture, and its equivalence proofs, in `build/late/` |
 | `make late-bench` | the bench on the late change's patched copy, through `signoff` (in CI) |
 | `make unit-cells` | cell counts of the engine and its lanes, each synthesized alone |
@@ -109,8 +113,9 @@ Yosys, OpenROAD and KLayout. Run every command from the repository root.
 
 `build/` holds every generated file and is not committed. The hand-off files of the final layout are
 `build/flow/final.gds`, `final.def`, `final.v`, `final.spef`, the views `build/flow/dbf_stitcher_slow.lib`,
-`dbf_stitcher_fast.lib` and `dbf_stitcher.lef`, the constraints in `constraints/` and the pin order in
-[doc/pin_order.rst](doc/pin_order.rst). The late change's files have the same names in `build/late/`.
+`dbf_stitcher_fast.lib` and `dbf_stitcher.lef`, the written constraints `dbf_stitcher_func.sdc` and
+`dbf_stitcher_shift.sdc`, and the pin order in [doc/pin_order.rst](doc/pin_order.rst); `make handoff`
+gathers them with a manifest into `build/handoff/`. The late change's files have the same names in `build/late/`.
 
 ## Documents
 
@@ -119,6 +124,7 @@ Yosys, OpenROAD and KLayout. Run every command from the repository root.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): integration notes.
 - [doc/late_change.rst](doc/late_change.rst): the late change and how it is built as an ECO.
+- [doc/release_notes.rst](doc/release_notes.rst): release notes, with the restrictions and open items.
 - [runs/README.rst](runs/README.rst): the run table and the records of the runs that decided something.
 - [model/murphi/README.rst](model/murphi/README.rst): the protocol models and what they found.
 
