@@ -42,8 +42,10 @@ static IR drop 1.55% on VDD and 1.87% on VSS, power 123.9 mW (record *Hold at it
 clock branch*). In the release run, its whole run passed 24 checks and failed sdc, exceptions, clocks and
 constrained on a time-out. The own checks pass on both builds.
 
-The late change's whole sign-off run on the release run's build is recorded in *Release run from a clean
-checkout*.
+The late change built by the release run has SIGNOFF PASS in one whole run (configuration of commit
+2228801): setup slack +16.1 ps, hold +6.8 ps, IR drop 1.55% on VDD and 1.87% on VSS, power 123.9 mW;
+100 cells added, 48 removed, none moved and 188 nets rerouted against the frozen layout, with pins, pin
+order and outline unchanged (record *Release run from a clean checkout*).
 
 Known restrictions
 ~~~~~~~~~~~~~~~~~~

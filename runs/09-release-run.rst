@@ -55,8 +55,28 @@ So ``make signoff`` did not give SIGNOFF PASS for both builds in one run, and re
 The late change's whole run
 ---------------------------
 
-The whole run of the late change, with the configuration of commit 2228801, was started on the late
-build of this run. It had not ended when this record was written.
+The whole run of the late change, with the configuration of commit 2228801 (``--record``), ran on the late
+build of this run in 198 minutes at 12 threads and signed it off:
+
+::
+
+    PASS  frozen       3 of 3 items passed, 950 s
+    PASS  slack        36 of 36 items passed, 4009 s
+    PASS  exceptions   3 of 3 items passed, 10634 s
+    PASS  constrained  19 of 19 items passed, 10636 s
+    PASS  clocks       10 of 10 items passed, 10637 s
+    PASS  sdc          22 of 22 items passed, 10638 s
+    PASS  ir           2 of 2 items passed, 10753 s
+    PASS  routing      5 of 5 items passed, 11883 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=123.91 period_ns=1 setup_slack_ns=0.016099 hold_slack_ns=0.006817 ...
+    SIGNOFF PASS dbf_stitcher_late: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack is +16.1 ps at the slow corner and hold slack +6.8 ps; the static IR drop is 1.55% on VDD and
+1.87% on VSS and the power 123.9 mW, both estimates on the macros' stated power. Against the frozen
+layout, the sign-off command counts 100 cells added, 48 removed, none moved (goal at most 3,387) and 188
+nets rerouted, with no change to pins, pin order or outline. The timing audit took 110 minutes here,
+which the old 60-minute time-out would have failed as well. Its figures are in runs/signoff.csv.
 
 The frozen build's timing checks again
 --------------------------------------

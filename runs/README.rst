@@ -35,6 +35,9 @@ Release run               df96199      sign-off         +5.1 ps     0          +
                           (clean       (4 timing        (flow)                 (flow)
                           checkout)    checks timed
                                        out)
+Late change, release      2228801      sign-off         +16.1 ps    0          +6.8 ps     --                  0 router,   --
+run's build               (build of                     (sign-off)             (sign-off)                      deck pass
+                          df96199)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
