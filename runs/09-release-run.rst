@@ -81,9 +81,12 @@ which the old 60-minute time-out would have failed as well. Its figures are in r
 The frozen build's timing checks again
 --------------------------------------
 
-A whole run of the frozen build does not fit in the time left after the late change's; the four
-timing checks were run again alone on it (``--only sdc,exceptions,clocks,constrained``, configuration of
-2228801), which is no sign-off. That run had not ended when this record was written.
+A whole run of the frozen build did not fit in the time left after the late change's. The four timing
+checks were started again alone on it (``--only sdc,exceptions,clocks,constrained``, configuration of
+2228801, three cores), which would have been no sign-off in any case. Its timing runs took 43 minutes and
+its ``func`` audit then ran for 94 minutes without ending; at three cores the ``shift`` audit would have
+followed it, so the run was stopped. The frozen build of this flow therefore has no verdict on those four
+checks; the same layout passed them in the whole run of flow 23306da.
 
 Own checks
 ----------
@@ -105,5 +108,8 @@ both builds. The clock check now measures both corners:
 
 The hand-off was gathered from the frozen build and read back: every view passes, the written constraints
 source nothing and give 864 ports of the ``func`` mode (``scan_en`` held by case analysis) and 865 of the
-``shift`` mode a budget from one reference clock pin of the netlist. Its manifest names the checkout's
-commit, 2228801, and the key of the flow's last stage, which is the same for df96199.
+``shift`` mode a budget from one reference clock pin of the netlist; only its sign-off summary was
+missing, since the frozen build's whole run gave no verdict. The late build's hand-off, gathered with its
+whole run's summary, reads back with every item passed (``check_handoff: ... dbf_stitcher_late: PASS``,
+verdict SIGNOFF PASS on the handed-over GDS and DEF). The manifests name the checkout's commit, 2228801,
+and the key of the flow's last stage, which is the same for df96199.
