@@ -1,5 +1,11 @@
 # Settings shared by the frozen design and the late change
 
+# Time-outs
+# The timing audit of the 127,692 endpoints runs on one thread, and in the release run of
+# 2026-12-22 it had not ended after the default 60 minutes (about 52 minutes in earlier runs), so
+# every tool's time-out is doubled.
+patience = 6
+
 # Zero bits of the write-back word
 [[allow]]
 what = "constant_output"
