@@ -31,7 +31,9 @@ For each build, ``make handoff`` gathers into ``build/handoff/``: the GDS, DEF, 
 Liberty views at the slow and fast corners, each mode's constraints as written on the layout
 (``func`` and ``shift``) with the mode files they come from, the pin order (*Stitcher pin order*), and the
 summary of the build's whole sign-off run, with a manifest that gives each file's sha256, commit and run.
-The read-back check of the hand-off passes for both builds.
+The read-back check of the hand-off passes for the late build. For the frozen build of the release run
+every view reads back, and the check fails only on the missing sign-off summary, since that build's whole
+run gave no verdict.
 
 Sign-off
 ~~~~~~~~
