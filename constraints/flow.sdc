@@ -4,8 +4,9 @@
 # together with the capture paths. Sign-off times each mode on its own.
 set clock_period 1000
 source constraints/clock.tcl
-source constraints/ports.tcl
+# Drive and load before the first arrival that ports.tcl asks for (see func.sdc).
 source constraints/drive.tcl
+source constraints/ports.tcl
 
 # Scan ports, with an ingress budget at the functional period
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]

@@ -2,8 +2,9 @@
 
 set clock_period 10000
 source constraints/clock.tcl
-source constraints/ports.tcl
+# Drive and load before the first arrival that ports.tcl asks for (see func.sdc).
 source constraints/drive.tcl
+source constraints/ports.tcl
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
