@@ -51,7 +51,7 @@ early: $(stitch_stamp)
 late-bench: late-source
 	signoff run signoff/dbf_stitcher_late.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/late_bench
 
-ci: lint unit bench late-bench late-unit late-unit-selftest tilings tilings-selftest own-checks-selftest selftest-check-pin-order flow-checks early
+ci: lint unit bench selftest-abstract-pins late-bench late-unit late-unit-selftest tilings tilings-selftest own-checks-selftest selftest-check-pin-order flow-checks early
 
 clean:
 	rm -rf build/*

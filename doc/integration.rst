@@ -219,12 +219,15 @@ whose views are typical only.
 Keep-outs and halos
 -------------------
 
-The abstract obstructs M1 to M9 over the whole die, so route nothing of the chip's across the block; reach
-its pins from outside the die edge. The signal pins lie on the die edge, on M4 (west and east edges) and
-M5 (south and north edges); the core starts four rows (1.08 um) inside the die, so the block needs no halo
-of its own outside the die. Leave a routing channel along each pin edge for the wires to the pins: each of the
-west and east edges holds 272 pins over 206 um. The M8 and M9 straps of the block's grid are its supply
-pins, which the chip's grid joins from above.
+The abstract obstructs M1 to M9 over the whole die but for its pins, so route nothing of the chip's across the
+block; reach its pins from outside the die edge. Around each pin shape the obstruction of its layer is cut
+back by that layer's widest spacing in the kit's technology LEF (0.072 um on M4 and M5, 1.0 um on M9), so that
+a wire landing on a pin keeps its spacing and no other wire fits beside it; scripts/abstract_pins.py makes
+that cut, and the hand-off check fails an obstruction within that spacing of a pin. The signal pins lie on the
+die edge, on M4 (west and east edges) and M5 (south and north edges); the core starts four rows (1.08 um)
+inside the die, so the block needs no halo of its own outside the die. Leave a routing channel along each pin
+edge for the wires to the pins: each of the west and east edges holds 272 pins over 206 um. The M8 and M9
+straps of the block's grid are its supply pins, which the chip's grid joins from above.
 
 Inside, each SRAM macro has a 1.0 um keep-out for standard cells, and the north wall's pairs of macros face
 8 um pin channels; these are the block's own and need nothing from the chip.

@@ -79,7 +79,10 @@ $(eval $(call layout_stage,finish,route,flow/finish.tcl,flow/handoff.tcl flow/st
 $(eval $(call layout_stage,eco,finish,flow/eco.tcl,flow/handoff.tcl flow/stream.py))
 
 # Hand-off views of the final layout
-# Each corner's timing view comes from a session of its own.
+# Each corner's timing view comes from a session of its own. The abstract's whole-layer
+# obstructions are then opened over the pins, so that the chip's router can reach them.
+tech_lef = $(shell echo 'source flow/kit.tcl; puts $$tech_lef' | tclsh)
+
 .PHONY: views image
 views: $(eco_stamp)
 	@for corner in slow fast; do \
@@ -87,6 +90,8 @@ views: $(eco_stamp)
 		FLOW_CORNER=$$corner $(call layout,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/views_$$corner.log; echo "views: $$corner failed"; exit 1; }; \
 	done
+	@python3 scripts/abstract_pins.py --tech $(tech_lef) $(FLOW_BUILD)/dbf_stitcher_cover.lef \
+		$(FLOW_BUILD)/dbf_stitcher.lef
 	@for mode in func shift; do \
 		echo "views: constraints of $$mode"; \
 		FLOW_MODE=$$mode $(call layout,flow/mode_sdc.tcl) > $(LOGS)/mode_sdc_$$mode.log 2>&1 \

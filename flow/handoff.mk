@@ -57,3 +57,19 @@ selftest-check-handoff:
 		echo "case $$name: failed as expected on $$item"; \
 	done
 	@echo "selftest check_handoff: PASS"
+
+# The pin opener on a small abstract: its output passes the abstract check, its input fails it,
+# and a pin drawn as a polygon stops it
+ABSTRACT_CASES = tests/cases/abstract
+ABSTRACT_SELFTEST_DIR = build/selftest/abstract
+
+.PHONY: selftest-abstract-pins
+selftest-abstract-pins:
+	@mkdir -p $(ABSTRACT_SELFTEST_DIR)
+	@python3 scripts/abstract_pins.py --tech $(tech_lef) $(ABSTRACT_CASES)/cover.lef $(ABSTRACT_SELFTEST_DIR)/opened.lef
+	@python3 scripts/check_handoff.py --abstract $(ABSTRACT_SELFTEST_DIR)/opened.lef
+	@scripts/expect_failure.sh abstract "4 pins obstructed" \
+		python3 scripts/check_handoff.py --abstract $(ABSTRACT_CASES)/cover.lef
+	@scripts/expect_failure.sh abstract_pins "POLYGON is not handled" \
+		python3 scripts/abstract_pins.py --tech $(tech_lef) $(ABSTRACT_CASES)/polygon.lef $(ABSTRACT_SELFTEST_DIR)/polygon.lef
+	@echo "selftest-abstract-pins: PASS"

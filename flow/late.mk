@@ -76,6 +76,8 @@ late-views: late
 		FLOW_BUILD=$(LATE_BUILD) FLOW_CORNER=$$corner $(call layout,flow/views.tcl) > $(LATE_BUILD)/logs/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LATE_BUILD)/logs/views_$$corner.log; echo "late-views: $$corner failed"; exit 1; }; \
 	done
+	@python3 scripts/abstract_pins.py --tech $(tech_lef) $(LATE_BUILD)/dbf_stitcher_cover.lef \
+		$(LATE_BUILD)/dbf_stitcher.lef
 	@for mode in func shift; do \
 		echo "late-views: constraints of $$mode"; \
 		FLOW_BUILD=$(LATE_BUILD) FLOW_MODE=$$mode $(call layout,flow/mode_sdc.tcl) > $(LATE_BUILD)/logs/mode_sdc_$$mode.log 2>&1 \

@@ -66,7 +66,8 @@ close $sram_arcs
 puts "views: wrote $build_dir/dbf_stitcher_$corner.sram.tsv"
 
 # Write the layout abstract once, with the slow view
+# Each occupied layer is covered whole; scripts/abstract_pins.py then opens the pins on it.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/dbf_stitcher.lef
-    puts "views: wrote $build_dir/dbf_stitcher.lef"
+    write_abstract_lef -bloat_occupied_layers $build_dir/dbf_stitcher_cover.lef
+    puts "views: wrote $build_dir/dbf_stitcher_cover.lef"
 }

@@ -9,6 +9,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import abstract_pins  # noqa: E402
+
 DESIGN = 'dbf_stitcher'
 
 # Signals use M1 to M7 and the chip's power M8 and M9, so the abstract must block all nine.
@@ -341,6 +344,84 @@ def kit_layer_map():
     return mapping
 
 
+def kit_spacings():
+    """Widest spacing of each routing layer, in microns, from the kit's technology LEF."""
+    kit = os.environ.get('PLATFORM_DIR') or os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms', 'asap7')
+    return abstract_pins.layer_spacings((Path(kit) / 'lef' / 'asap7_tech_1x_201209.lef').read_text())
+
+
+def overlap(one, other):
+    """True when two boxes share area."""
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def box_text(box, units):
+    return '(' + ' '.join(f'{value / units:g}' for value in box) + ')'
+
+
+def abstract_faults(lef, full, units, spacings):
+    """Places where a routing layer is open away from the pins, and pins with an obstruction too close.
+
+    Each routing layer must be blocked over the box full, but for the pin shapes on it grown by the
+    layer's widest spacing, and no obstruction may come within that spacing of a pin shape.
+    """
+    grown = {}
+    for name, pin in lef['pins'].items():
+        for layer, shape in pin['shapes']:
+            if layer not in spacings:
+                continue
+            grow = round(spacings[layer] * units)
+            grown.setdefault(layer, []).append(
+                (name, shape, (shape[0] - grow, shape[1] - grow, shape[2] + grow, shape[3] + grow)))
+    obstruction_faults = []
+    absent = [layer for layer in ROUTING_LAYERS if layer not in lef['obstructions']]
+    if absent:
+        obstruction_faults.append(f'no obstruction on {" ".join(absent)}')
+    for layer in ROUTING_LAYERS:
+        if layer in absent:
+            continue
+        open_area = abstract_pins.subtract([full], lef['obstructions'][layer])
+        left_open = abstract_pins.subtract(open_area, [box for _, _, box in grown.get(layer, [])])
+        if left_open:
+            obstruction_faults.append(f'{layer} is open at {len(left_open)} places away from its pins, first '
+                                      f'{box_text(left_open[0], units)}')
+    access_faults = []
+    count = 0
+    for layer, shapes in sorted(grown.items()):
+        blocks = lef['obstructions'].get(layer, [])
+        for name, shape, box in shapes:
+            count += 1
+            over = [block for block in blocks if overlap(block, box)]
+            if over:
+                access_faults.append(f'{name} on {layer} at {box_text(shape, units)}: obstruction '
+                                     f'{box_text(over[0], units)} within {spacings[layer]:g} um')
+    return obstruction_faults, access_faults, count
+
+
+def check_abstract(path):
+    """Check one abstract LEF alone, against its own SIZE; the number of faults."""
+    units = 1000
+    try:
+        lef = read_lef(path, units)
+        spacings = kit_spacings()
+    except (OSError, ParseError, ValueError, abstract_pins.LefError) as error:
+        print(f'FAIL abstract: {error}')
+        return 1
+    if not lef['size']:
+        print('FAIL abstract: the LEF has no SIZE')
+        return 1
+    obstruction_faults, access_faults, count = abstract_faults(lef, (0, 0, *lef['size']), units, spacings)
+    for fault in obstruction_faults:
+        print(f'FAIL obstructions: {fault}')
+    if access_faults:
+        print(f'FAIL pin_access: {len(access_faults)} pins obstructed: {"; ".join(access_faults[:4])}')
+    if not count:
+        print('FAIL pin_access: no pin shape on a routing layer')
+    failed = bool(obstruction_faults or access_faults or not count)
+    print(f'check_handoff: {path}: {"FAIL" if failed else "PASS"}, {count} pin shapes')
+    return 1 if failed else 0
+
+
 def read_gds(path, units, layer_map):
     """Top cell, its bounding box, the die outline layer and the top-level labels, in DEF units."""
     import klayout.db as db
@@ -596,21 +677,28 @@ def check(folder):
     else:
         report.item(False, 'ports', 'cannot run without the DEF')
 
-    # Obstructions of the abstract
+    # Obstructions of the abstract, and the way into each pin
+    # Each routing layer is blocked over the whole die, but for the pin shapes on it, grown by the
+    # layer's widest spacing in the technology LEF; no obstruction comes that close to a pin.
     if lef and layout:
         die = layout['die']
+        units = layout['units']
         full = (0, 0, die[2] - die[0], die[3] - die[1])
-        absent = [layer for layer in ROUTING_LAYERS if layer not in lef['obstructions']]
-        partial = [layer for layer in ROUTING_LAYERS if layer in lef['obstructions']
-                   and full not in lef['obstructions'][layer]]
-        faults = []
-        if absent:
-            faults.append(f'no obstruction on {" ".join(absent)}')
-        if partial:
-            faults.append(f'{" ".join(partial)} not blocked over the whole die')
-        report.item(not faults, 'obstructions', '; '.join(faults) if faults else
-                    f'the whole die blocked on {" ".join(ROUTING_LAYERS)}, '
-                    f'{len(lef["obstructions"])} layers in all')
+        try:
+            spacings = kit_spacings()
+        except (OSError, ParseError, ValueError, abstract_pins.LefError) as error:
+            spacings = None
+            report.item(False, 'obstructions', f'cannot read the technology LEF: {error}')
+            report.item(False, 'pin_access', f'cannot read the technology LEF: {error}')
+        if spacings is not None:
+            obstruction_faults, access_faults, count = abstract_faults(lef, full, units, spacings)
+            report.item(not obstruction_faults, 'obstructions', '; '.join(obstruction_faults) if obstruction_faults
+                        else f'the whole die blocked on {" ".join(ROUTING_LAYERS)} but for the pins, '
+                        f'{len(lef["obstructions"])} layers in all')
+            report.item(not access_faults and count > 0, 'pin_access',
+                        f'{len(access_faults)} pins obstructed: {"; ".join(access_faults[:4])}' if access_faults
+                        else f'{count} pin shapes, none with an obstruction within its layer\'s spacing'
+                        if count else 'no pin shape on a routing layer')
 
     # Liberty corners, and the mark of estimates
     for kind, (voltage, temperature) in CORNERS.items():
@@ -763,8 +851,13 @@ def check(folder):
 
 def main():
     parser = argparse.ArgumentParser(description='Read a hand-off folder back and hold its views to the layout')
-    parser.add_argument('folders', nargs='+')
+    parser.add_argument('folders', nargs='*')
+    parser.add_argument('--abstract', help='check this abstract LEF alone, against its own SIZE')
     arguments = parser.parse_args()
+    if arguments.abstract:
+        return check_abstract(arguments.abstract)
+    if not arguments.folders:
+        parser.error('name a hand-off folder, or --abstract')
     failed = []
     for folder in arguments.folders:
         folder = Path(folder)
