@@ -50,7 +50,12 @@ unit-cells:
 		echo "unit-cells: $$unit $$count"; \
 	done
 
+# The commit that the work tree holds, and whether it differs from it, for a stage's stamp
+made_from = { git rev-parse --short=12 HEAD 2>/dev/null || echo 'no commit'; \
+	git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo '(work tree modified)'; true; }
+
 # One layout stage: name, stage before it, script, further inputs
+# Its stamp holds the commit that the stage was run from.
 define layout_stage
 $(1)_key := $$(call key,$$($(2)_key),$(3) $(4) $$(common_inputs))
 $(1)_stamp := $$(STAMPS)/$(1).$$($(1)_key)
@@ -64,7 +69,7 @@ $$($(1)_stamp): $$($(2)_stamp)
 	@echo "$(1): $(3)"
 	@FLOW_STAGE=$(1) $$(call layout,$(3)) > $$(LOGS)/$(1).log 2>&1 \
 		|| { tail -20 $$(LOGS)/$(1).log; echo "$(1): failed, see $$(LOGS)/$(1).log"; exit 1; }
-	@touch $$@
+	@$$(made_from) > $$@
 endef
 
 $(eval $(call layout_stage,floorplan,synth,flow/floorplan.tcl,flow/macros.tcl flow/pins.tcl flow/pdn.tcl))

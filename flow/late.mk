@@ -63,6 +63,7 @@ late: $(eco_stamp) late-synth
 	@LATE_BUILD=$(LATE_BUILD) $(call layout,flow/late_change.tcl) > $(LATE_BUILD)/logs/late.log 2>&1 \
 		|| { tail -20 $(LATE_BUILD)/logs/late.log; echo "late: failed"; exit 1; }
 	@grep -a '^late_change:' $(LATE_BUILD)/logs/late.log
+	@$(made_from) > $(LATE_BUILD)/made_from
 	@$(MAKE) --no-print-directory late-report
 
 late-report:

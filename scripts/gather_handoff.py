@@ -39,10 +39,16 @@ def source_commit(head, path):
     return f'{head} (modified)'
 
 
-def build_commit(head):
-    """The commit that a build was made from, as far as the work tree tells."""
+def build_commit(build, head):
+    """The commit that a build was made from: as its last layout stage recorded it, or else the one
+    checked out now, said as such."""
+    stamps = sorted(Path(build, 'stamps').glob('eco.*'))
+    record = stamps[-1] if stamps else Path(build, 'made_from')
+    if record.is_file() and record.read_text().strip():
+        return ' '.join(record.read_text().split())
     changed = git('status', '--porcelain', '--untracked-files=no')
-    return f'{head} (work tree modified)' if changed else head
+    return f'{head} (checked out when gathered{", work tree modified" if changed else ""}; ' \
+           f'the build records no commit)'
 
 
 def build_run(build):
@@ -103,7 +109,7 @@ def main():
     build = Path(arguments.build)
     out = Path(arguments.out)
     head = git('rev-parse', '--short=12', 'HEAD')
-    made_from = build_commit(head)
+    made_from = build_commit(build, head)
     run = build_run(build)
     rows = []
     missing = []
