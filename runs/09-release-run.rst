@@ -22,6 +22,12 @@ input of the layout stages changed in content (the commit that moved the ports' 
     late_change: 113 nets routed again
     late_change: late_routed, setup 5.1 ps, hold 6.9 ps
 
+A later reading found that claim wrong for the sign-off timing, though not for the layout: the mode files
+now sourced ``constraints/drive.tcl`` after the port budgets, which ask the timer for a clock arrival, and
+a load set after that arrival made the timer drop the extracted wire of each output net (``wb_valid``'s
+driver saw 4.00 fF instead of 4.23 fF). This run's timing audit also took twice as long as before. Commit
+10413ba sets drive and load first again (runs/10-release-1.0.rst).
+
 Both equivalence proofs of the late change passed, and ``make bumps`` left the committed bump points
 unchanged. The views now come from ``constraints/views.sdc``, without an input driving cell, and each
 mode's constraints are written on the layout (``flow/mode_sdc.tcl``).
