@@ -78,5 +78,5 @@ signoff: eco views image bumps late-views late-image late-prove
 		pins=$$?; \
 		$(MAKE) --no-print-directory check-pin-order FLOW_BUILD=$(LATE_BUILD); \
 		late_pins=$$?; \
-		$(MAKE) --no-print-directory handoff; \
+		$(MAKE) --no-print-directory handoff-gather; \
 		exit $$(( frozen || late || checks || late_checks || late_unit || pins || late_pins || $$? ))

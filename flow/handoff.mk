@@ -14,6 +14,12 @@ handoff_cases := $(filter-out %/spoil.py,$(wildcard tests/cases/handoff/*.py))
 # A build whose sign-off run is missing is still gathered and checked, so that every fault is listed,
 # and the target then fails.
 handoff: views late-views
+	@$(MAKE) --no-print-directory handoff-gather
+
+# Gather the views already built and read them back. make signoff calls this after the builds' whole runs,
+# since making late-views again there would remake the late build after its run had judged it.
+.PHONY: handoff-gather
+handoff-gather:
 	@status=0; \
 	python3 scripts/gather_handoff.py --build $(FLOW_BUILD) --signoff $(HANDOFF_SIGNOFF) \
 		--out $(HANDOFF_DIR)/dbf_stitcher || status=1; \

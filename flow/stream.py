@@ -38,5 +38,8 @@ unexpected = [name for name in missing if not name.startswith("fakeram")]
 if unexpected:
     raise RuntimeError("cells without a layout: %s" % " ".join(sorted(unexpected)))
 
-layout.write(out)
+# Without timestamps, so that the same layout always streams to the same bytes and checksum
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("stream: wrote %s" % out)
