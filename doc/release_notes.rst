@@ -6,11 +6,11 @@ Release 1.0
 
 Status: **not released**. Release 1.0 is one ``make signoff`` on a clean checkout with an empty build
 folder, which builds both builds below to GDS, runs the whole sign-off run of each, the own checks, the pin
-order checks and ``make handoff``, and gives SIGNOFF PASS for both. The run made from commit df96199 built
-both builds, but the frozen build's whole run failed four timing checks on a tool time-out alone
-(record *Release run from a clean checkout*). The time-out was doubled in commit 2228801, and the whole
-runs were then made one at a time on the same builds, as that record says. Release 1.0 is made by the
-next ``make signoff`` that passes from a clean checkout.
+order checks and the hand-off, and gives SIGNOFF PASS for both. The run from commit df96199 failed four
+timing checks of the frozen build on a tool time-out (record *Release run from a clean checkout*). The run
+from commit 10413ba gave SIGNOFF PASS for the frozen build; its late change's whole run had not ended when
+these notes were written, since a whole run takes about 200 minutes here (record *Release 1.0 run from a
+clean checkout*). Release 1.0 is made by the next ``make signoff`` that passes from a clean checkout.
 
 What it holds
 ~~~~~~~~~~~~~
@@ -31,20 +31,21 @@ For each build, ``make handoff`` gathers into ``build/handoff/``: the GDS, DEF, 
 Liberty views at the slow and fast corners, each mode's constraints as written on the layout
 (``func`` and ``shift``) with the mode files they come from, the pin order (*Stitcher pin order*), and the
 summary of the build's whole sign-off run, with a manifest that gives each file's sha256, commit and run.
-The read-back check of the hand-off passes for the late build. For the frozen build of the release run
-every view reads back, and the check fails only on the missing sign-off summary, since that build's whole
-run gave no verdict.
+The read-back check of the hand-off passed for the late build of flow df96199. From commit 6f1ad9d the
+abstract's obstructions are open around each pin and the check fails an obstruction within a layer's
+spacing of a pin; the builds of 10413ba were made before that and do not pass it (930 pin shapes under an
+obstruction).
 
 Sign-off
 ~~~~~~~~
 
-The frozen layout that the release run rebuilt is identical in every printed figure to the layout of flow
-23306da, which has SIGNOFF PASS in one whole run: setup slack +14.9 ps at the slow corner, hold +6.8 ps,
-static IR drop 1.55% on VDD and 1.87% on VSS, power 123.9 mW (record *Hold at its cause: scan order by
-clock branch*). In the release run, its whole run passed 24 checks and failed sdc, exceptions, clocks and
-constrained on a time-out. The own checks pass on both builds.
+The frozen build of the ``make signoff`` of commit 10413ba has SIGNOFF PASS in that command's whole run:
+setup slack +14.9 ps at the slow corner, hold +6.8 ps, static IR drop 1.55% on VDD and 1.87% on VSS, power
+123.9 mW, the same figures as the layout of flow 23306da (records *Release 1.0 run from a clean checkout*
+and *Hold at its cause: scan order by clock branch*). The own checks and the pin-order checks pass on both
+builds of that run.
 
-The late change built by the release run has SIGNOFF PASS in one whole run (configuration of commit
+The late change built by the run of df96199 has SIGNOFF PASS in one whole run (configuration of commit
 2228801): setup slack +16.1 ps, hold +6.8 ps, IR drop 1.55% on VDD and 1.87% on VSS, power 123.9 mW;
 100 cells added, 48 removed, none moved and 188 nets rerouted against the frozen layout, with pins, pin
 order and outline unchanged (record *Release run from a clean checkout*).
@@ -63,9 +64,9 @@ Known restrictions
   Liberty arcs through the macros (listed in the manifest), the IR drop and the power are estimates. The
   GDS holds the macros as black boxes, because the kit has no layout for them.
 * The kit has one set of extraction rules, so one SPEF serves the slow and the fast corner.
-* The LEF abstract obstructs M1 to M9 over the whole die, over the pin shapes too, as OpenROAD's abstract
-  writer does; a router that does not reach pins under an obstruction needs the obstruction cut back
-  around them.
+* The LEF abstract obstructs M1 to M9 over the whole die. In builds from commit 6f1ad9d on, each pin's
+  layer is open around the pin by that layer's widest spacing; the builds of 10413ba still have the
+  obstruction over the pin shapes too.
 * Each scan flop inverts, and the chain order follows the clock tree, so it changes with the layout.
 * Hold slack at sign-off is +6.8 ps; the block's hold inside a flat chip-level timing can read a few ps
   worse than alone.
@@ -80,5 +81,8 @@ Open items
   no violation after detailed routing.
 * Size: 91,466 cells after synthesis at ``LINES`` = 4, about twice the first estimate of 48,000 and under
   the ceiling of 96,000.
-* The hand-off manifest names the commit checked out when it is gathered, not the one the build was made
-  from.
+* Builds made before commit 1a3353b record no commit, and their hand-off manifest names the one checked
+  out when it is gathered.
+* The ``make signoff`` of 10413ba remakes the late change before gathering the hand-off, so its late
+  hand-off names a GDS that the late run did not judge; commit 0237ce7 gathers the views already built and
+  streams the GDS without timestamps.

@@ -38,6 +38,11 @@ Release run               df96199      sign-off         +5.1 ps     0          +
 Late change, release      2228801      sign-off         +16.1 ps    0          +6.8 ps     --                  0 router,   --
 run's build               (build of                     (sign-off)             (sign-off)                      deck pass
                           df96199)
+Release 1.0 run           10413ba      sign-off         +14.9 ps    0          +6.8 ps     as above            0 router,   as above
+                          (clean       (frozen build;   (sign-off)             (sign-off)                      deck pass
+                          checkout)    late run not
+                                       ended when
+                                       written)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -52,3 +57,4 @@ Records
 * `Late change as an ECO <07-late-change.rst>`_
 * `Hold at its cause: scan order by clock branch <08-hold-and-congestion.rst>`_
 * `Release run from a clean checkout <09-release-run.rst>`_
+* `Release 1.0 run from a clean checkout <10-release-1.0.rst>`_

@@ -14,10 +14,9 @@ group south-west of centre, ingress pins west and east, write-back pins south an
 
 ## Targets and results
 
-Measured on the layout that the flow of commit 23306da builds from the RTL of commit 4f2c6d2 (the frozen
-RTL with `LINES` passed to the engine), in the whole sign-off run of runs/08-hold-and-congestion.rst
-(configuration of the same commit), unless the row says otherwise. The flow of commits df96199 to the
-present rebuilds that layout from a clean checkout with the same figures (runs/09-release-run.rst). Paths that touch the SRAM
+Measured on the frozen layout that `make signoff` built from a clean checkout of commit 10413ba, in that
+command's whole sign-off run of it (runs/10-release-1.0.rst), unless the row says otherwise. The figures
+equal those of the layout of flow 23306da (runs/08-hold-and-congestion.rst). Paths that touch the SRAM
 macros rest on their typical-only timing views, and the macros' power is the limits' figure, so those
 slacks and the IR drop are estimates.
 
@@ -38,25 +37,22 @@ slacks and the IR drop are estimates.
 | Size | about 48,000 cells (ceiling 96,000) | 91,466 after synthesis, 112,924 after layout (see doc/plan.rst, Choice of `LINES`) |
 | Hold buffers | | 3,755 (13,390 before the scan reorder) |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the release run's build (runs/09-release-run.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the late build of flow df96199 (runs/09-release-run.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
 
 ## Status
 
-Signed off: **SIGNOFF PASS** for `dbf_stitcher` on the layout of the flow of commit 23306da, in one whole
-run of the sign-off command (28 checks passed, 98 minutes at 12 threads; runs/08-hold-and-congestion.rst).
-The flow orders the scan chains after the clock tree by clock gate and leaf, which took the hold buffers
-from 13,390 to 3,755 and the nets that the ECO stage reroutes from 8,648 to 251.
+Signed off: **SIGNOFF PASS for `dbf_stitcher`** in the whole run of one `make signoff` from a clean
+checkout of commit 10413ba (28 checks passed, 199 minutes at 12 threads; runs/10-release-1.0.rst): setup
++14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 123.9 mW. The own checks and the pin-order checks pass on
+both builds of that run. **SIGNOFF PASS for the late change** on the late build of flow df96199 (29 checks;
+runs/09-release-run.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
+rerouted, pins and outline unchanged. The flows of df96199 and 10413ba build the same frozen and late
+layouts (the same figures everywhere printed), but they are two commits.
 
-**Release 1.0 has not been made.** One `make signoff` from a clean checkout of commit df96199 rebuilt both
-builds, the frozen layout identical in every printed figure to that of 23306da, but the frozen build's
-whole run failed four timing checks (sdc, exceptions, clocks, constrained) on the sign-off tool's 60-minute
-time-out alone, with the other 24 checks passed (runs/09-release-run.rst). Commit 2228801 doubles the
-time-out. On the same builds, from that commit: **SIGNOFF PASS for the late change** in one whole run
-(29 checks passed, 198 minutes at 12 threads: setup +16.1 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%,
-100 cells added, 48 removed, none moved, 188 nets rerouted, pins and outline unchanged; figures in
-runs/signoff.csv), and the own checks, the engine's unit test on the late change and the pin-order checks
-pass on both builds. A whole run of the frozen build from the flow of df96199 has not been made again, so
-the two builds are signed off from flows 23306da and df96199, which build the same frozen layout.
+**Release 1.0 has not been made.** The `make signoff` of 10413ba was still in the late change's whole run
+when these records were written: a whole run takes about 200 minutes here (the single-threaded timing
+audit alone 113 minutes), so the command takes about seven hours, more than a working session leaves.
+Its late run's outcome, if seen, is in runs/10-release-1.0.rst.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
@@ -69,8 +65,11 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 Open:
 
 - Release 1.0: no `make signoff` from a clean checkout has yet given SIGNOFF PASS for both builds (above).
-  A whole run now takes about 200 minutes here, most of it the single-threaded timing audit (110 minutes),
-  so one `make signoff` takes about seven hours.
+  The late build of flow 10413ba has no whole-run verdict yet, so both builds are not yet signed off from
+  one flow commit.
+- The `make signoff` of 10413ba ends by making the late change again before gathering the hand-off, so
+  its late hand-off names a GDS that the late run did not judge; fixed after it (commit 0237ce7, which
+  gathers the views already built and streams the GDS without timestamps).
 - Hold buffers: 3,755 against an aim of 2,000. About 3,000 pad functional paths between gated clock
   branches and input ports; balancing the gated branches more closely was not tried.
 - Global routing overflow: 8,360 tracks before repair (6,774 before the scan reorder), all horizontal
@@ -84,11 +83,11 @@ Open:
   height beside stacked regions) are refused with code 3.
 - A picture whose only owner loses its configuration packet to a format error holds every later
   picture until a reset (doc/interface.rst).
-- The LEF abstract obstructs M1 to M9 over the whole die, over the pin shapes too (the signal pins on
-  M4 and M5, the power pins on M9); a router that does not reach pins under an obstruction needs it cut
-  back. The hand-off's constraints are now written on the layout and source nothing.
-- The hand-off manifest names the commit checked out when it is gathered, not the one the build was
-  made from; the key of the flow's last stage in its run column identifies the layout's inputs.
+- The builds of release run 10413ba carry a LEF abstract that obstructs M1 to M9 over the pin shapes too.
+  From commit 6f1ad9d the flow opens each pin's layer around it by the layer's widest spacing and the
+  hand-off check fails an obstruction within that spacing (`pin_access`); not yet in a signed-off run.
+- The hand-off manifest of builds made before commit 1a3353b names the commit checked out when it is
+  gathered; from that commit each layout stage records its own.
 - The tiling enumeration needs Verilator's `-fno-life`, without which this Verilator gave wrong counts in
   its testbench; whether the main bench meets the same fault was not checked.
 
@@ -105,12 +104,12 @@ Yosys, OpenROAD and KLayout. Run every command from the repository root.
 | `make unit` | unit benches of the reference model, the filter engine and the write-back path |
 | `make bench` | the top-level bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `scan`, `place_global`, `stitch`, `place`, `cts`, `route`, `finish`, `eco` | layout stages; each saves a database and a DEF in `build/flow/` and runs again only when the content of its inputs changes |
-| `make views`, `make image` | hand-off Liberty (slow and fast, each from a session of its own and without an input driving cell), LEF, and each mode's constraints as written on the final layout; the layout picture |
+| `make views`, `make image` | hand-off Liberty (slow and fast, each from a session of its own and without an input driving cell), LEF abstract with its pins open to the chip's router, and each mode's constraints as written on the final layout; the layout picture |
 | `make late`, `late-views`, `late-image`, `late-prove` | the late change on the frozen layout (doc/late_change.rst), its views and picture, and its equivalence proofs, in `build/late/` |
 | `make late-bench` | the bench on the late change's patched copy, through `signoff` (in CI) |
 | `make unit-cells` | cell counts of the engine and its lanes, each synthesized alone |
-| `make signoff` | every result from a clean checkout: the frozen layout and the late change, each with its whole sign-off run, the own checks, the pin-order checks and `make handoff` |
-| `make handoff` | gathers each build's views into `build/handoff/` with a manifest, and reads them back against the layout |
+| `make signoff` | every result from a clean checkout: the frozen layout and the late change, each with its whole sign-off run, the own checks, the pin-order checks and `make handoff-gather` |
+| `make handoff` | makes the views of both builds, gathers them into `build/handoff/` with a manifest, and reads them back against the layout (`make handoff-gather`: the gathering and read-back alone) |
 | `make late-unit`, `make tilings` | the engine's unit test on the late change; the tiling enumeration against the control-set survivors |
 | `make own-checks` | the checks that the sign-off command does not make: SLVT share, utilization, clock tree, pin sides, four-state reset, scan shift |
 | `make model` | the Murphi models of the tracker's ordering protocol (outside CI; needs `rumur`) |
