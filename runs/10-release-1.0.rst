@@ -105,6 +105,19 @@ the GDS without timestamps (two streams of this run's late layout gave one sha25
 hand-off step is expected to fail on the late build's sign-off summary; the hand-off is gathered again
 with ``make handoff-gather`` on the same builds.
 
+The frozen build's hand-off
+---------------------------
+
+The frozen build's files were gathered with the scripts of commit 11148ca, its abstract first opened over
+the pins by ``scripts/abstract_pins.py`` (544 pin shapes on M4 and 323 on M5 opened by 0.072 um, 63 supply
+shapes on M9 by 1 um), with the summary of its whole run above. Every item of the read-back check passes,
+among them ``obstructions`` and ``pin_access`` (930 pin shapes, none with an obstruction within its
+layer's spacing), 864 ``func`` and 865 ``shift`` port budgets from one reference pin, and
+``signoff_summary`` (verdict SIGNOFF PASS, which judged the handed-over GDS and DEF).
+``make selftest-check-handoff`` on that hand-off passes: each of its eleven spoil cases, the two new
+abstract cases among them, fails on its item. The manifest names the checked-out commit, since this build
+records none.
+
 Not in this run
 ---------------
 
