@@ -26,7 +26,9 @@ flow's own constraint file, whose order was changed alike; the layout came out t
 That commit also expected the timing audit to return to its earlier length with this order. It did not:
 the audits of this run took 113 minutes again, as in runs/09-release-run.rst, so the order is not what
 made them slower. Other checks were slower than in runs/07-late-change.rst too (drc 2,075 s against 913
-s); what changed was not found.
+s). The sign-off command's files on this machine are dated 2026-12-22 19:35, after the runs of
+runs/08-hold-and-congestion.rst and before those of runs/09-release-run.rst, so a new installation of the
+command or of the machine may be what changed; that was not shown.
 
 The builds
 ----------
