@@ -52,7 +52,9 @@ layouts (the same figures everywhere printed), but they are two commits.
 **Release 1.0 has not been made.** The `make signoff` of 10413ba was still in the late change's whole run
 when these records were written: a whole run takes about 200 minutes here (the single-threaded timing
 audit alone 113 minutes), so the command takes about seven hours, more than a working session leaves.
-Its late run's outcome, if seen, is in runs/10-release-1.0.rst.
+Its late run's outcome, if seen, is in runs/10-release-1.0.rst. The commits after 10413ba change the
+hand-off (the abstract's pins opened, each stage's commit recorded, the gathering in `make signoff`) and
+stream the GDS without timestamps; they change no other layout script and no constraint.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
