@@ -8,9 +8,9 @@ Status: **not released**. Release 1.0 is one ``make signoff`` on a clean checkou
 folder, which builds both builds below to GDS, runs the whole sign-off run of each, the own checks, the pin
 order checks and the hand-off, and gives SIGNOFF PASS for both. The run from commit df96199 failed four
 timing checks of the frozen build on a tool time-out (record *Release run from a clean checkout*). The run
-from commit 10413ba gave SIGNOFF PASS for the frozen build; its late change's whole run had not ended when
-these notes were written, since a whole run takes about 200 minutes here (record *Release 1.0 run from a
-clean checkout*). Release 1.0 is made by the next ``make signoff`` that passes from a clean checkout.
+from commit 10413ba gave SIGNOFF PASS for both builds, but its last step remade the late build and the
+late hand-off's check then failed, so it ended with exit status 2 (record *Release 1.0 run from a clean
+checkout*). Release 1.0 is made by the next ``make signoff`` that passes from a clean checkout.
 
 What it holds
 ~~~~~~~~~~~~~
@@ -74,7 +74,8 @@ Known restrictions
 Open items
 ~~~~~~~~~~
 
-* Release 1.0 itself: one ``make signoff`` from a clean checkout that gives SIGNOFF PASS for both builds.
+* Release 1.0 itself: one ``make signoff`` from a clean checkout that passes as a whole; the one of 10413ba
+  signed off both builds (setup +14.9 and +16.1 ps, hold +6.8 ps) and failed its late hand-off check.
 * Hold buffers: 3,755 against an aim of 2,000; the functional paths between gated clock branches and the
   input ports hold about 3,000 of them.
 * Global routing overflow: 8,360 tracks before repair, all horizontal, with free tracks on every edge and

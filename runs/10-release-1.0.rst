@@ -92,9 +92,26 @@ wrong; the clock at both corners:
 The late change's whole run
 ---------------------------
 
-Started by the same ``make signoff`` at 07:32, after the frozen build's. At 199 minutes a run it ends
-near 10:50, after which ``make signoff`` runs the own checks, the engine's unit test under the changed
-rule and the hand-off. Its outcome is below when it was seen.
+Started by the same ``make signoff`` at 07:32, after the frozen build's. Passed, in 169 minutes at 12
+threads:
+
+::
+
+    PASS  frozen       3 of 3 items passed, 764 s
+    PASS  exceptions   3 of 3 items passed, 9265 s
+    PASS  routing      5 of 5 items passed, 10136 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... synth_cells=92640 ... power_mw=123.91 period_ns=1 setup_slack_ns=0.016099 hold_slack_ns=0.006817 ...
+    SIGNOFF PASS dbf_stitcher_late: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack +16.1 ps, hold +6.8 ps, IR drop 1.55% on VDD and 1.87% on VSS, 123.9 mW; against the frozen
+layout 100 cells added, 48 removed, none moved (goal at most 3,387), 188 nets rerouted, no change to pins,
+pin order or outline. So both builds of flow 10413ba have SIGNOFF PASS in whole runs of one
+``make signoff``. After it, that command's own checks, late own checks, the engine's unit test under the
+changed rule (``filter_engine_tb: PASS 3996 FAIL 0``) and both pin-order checks passed, and the frozen
+build's hand-off read back with every item passed. The late build's hand-off failed, as foreseen below:
+``FAIL signoff_summary: the run judged another GDS (build/late/final.gds), not the one handed over``, so
+``make signoff`` ended with exit status 2 and release 1.0 is not made.
 
 Found in the make file
 ----------------------
@@ -104,8 +121,7 @@ the late change again: the late build would be remade after its whole run, with 
 wrote timestamps), and the hand-off check would then find that the run judged another GDS. Commit
 0237ce7 makes ``make signoff`` gather the views that it has built (``make handoff-gather``) and streams
 the GDS without timestamps (two streams of this run's late layout gave one sha256). So this run's own
-hand-off step is expected to fail on the late build's sign-off summary; the hand-off is gathered again
-with ``make handoff-gather`` on the same builds.
+hand-off step failed on the late build's sign-off summary, as above.
 
 The frozen build's hand-off
 ---------------------------

@@ -39,10 +39,10 @@ Late change, release      2228801      sign-off         +16.1 ps    0          +
 run's build               (build of                     (sign-off)             (sign-off)                      deck pass
                           df96199)
 Release 1.0 run           10413ba      sign-off         +14.9 ps    0          +6.8 ps     as above            0 router,   as above
-                          (clean       (frozen build;   (sign-off)             (sign-off)                      deck pass
-                          checkout)    late run not
-                                       ended when
-                                       written)
+                          (clean       (both builds     (sign-off)             (sign-off)                      deck pass
+                          checkout)    PASS; late
+                                       hand-off
+                                       check failed)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records

@@ -37,24 +37,24 @@ slacks and the IR drop are estimates.
 | Size | about 48,000 cells (ceiling 96,000) | 91,466 after synthesis, 112,924 after layout (see doc/plan.rst, Choice of `LINES`) |
 | Hold buffers | | 3,755 (13,390 before the scan reorder) |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the late build of flow df96199 (runs/09-release-run.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the late build of flow 10413ba (runs/10-release-1.0.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
 
 ## Status
 
-Signed off: **SIGNOFF PASS for `dbf_stitcher`** in the whole run of one `make signoff` from a clean
-checkout of commit 10413ba (28 checks passed, 199 minutes at 12 threads; runs/10-release-1.0.rst): setup
-+14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 123.9 mW. The own checks and the pin-order checks pass on
-both builds of that run. **SIGNOFF PASS for the late change** on the late build of flow df96199 (29 checks;
-runs/09-release-run.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
-rerouted, pins and outline unchanged. The flows of df96199 and 10413ba build the same frozen and late
-layouts (the same figures everywhere printed), but they are two commits.
+Signed off: **SIGNOFF PASS for both builds from one flow commit**, in the whole runs of one `make signoff`
+from a clean checkout of commit 10413ba (runs/10-release-1.0.rst): `dbf_stitcher` (28 checks, 199 minutes
+at 12 threads) setup +14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 123.9 mW; the late change (29
+checks, 169 minutes) setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
+rerouted, pins and outline unchanged. The own checks, the engine's unit test on the late change and the
+pin-order checks pass on both builds of that run.
 
-**Release 1.0 has not been made.** The `make signoff` of 10413ba was still in the late change's whole run
-when these records were written: a whole run takes about 200 minutes here (the single-threaded timing
-audit alone 113 minutes), so the command takes about seven hours, more than a working session leaves.
-Its late run's outcome, if seen, is in runs/10-release-1.0.rst. The commits after 10413ba change the
-hand-off (the abstract's pins opened, each stage's commit recorded, the gathering in `make signoff`) and
-stream the GDS without timestamps; they change no other layout script and no constraint.
+**Release 1.0 has not been made.** That `make signoff` ended with exit status 2: its last step remade the
+late build before gathering the hand-off, and the late hand-off's check found a GDS that the late run had
+not judged (the frozen hand-off passed). Commit 0237ce7 fixes the step. The command took about eight and
+a half hours here (whole runs of about 200 and 170 minutes), more than a working session leaves. The
+commits after 10413ba change the hand-off (the abstract's pins opened, each stage's commit recorded, the
+gathering in `make signoff`) and stream the GDS without timestamps; they change no other layout script and
+no constraint.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
@@ -66,9 +66,8 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 
 Open:
 
-- Release 1.0: no `make signoff` from a clean checkout has yet given SIGNOFF PASS for both builds (above).
-  The late build of flow 10413ba has no whole-run verdict yet, so both builds are not yet signed off from
-  one flow commit.
+- Release 1.0: no `make signoff` from a clean checkout has yet passed as a whole (above): the one of
+  10413ba signed off both builds but failed its late hand-off check.
 - The `make signoff` of 10413ba ends by making the late change again before gathering the hand-off, so
   its late hand-off names a GDS that the late run did not judge; fixed after it (commit 0237ce7, which
   gathers the views already built and streams the GDS without timestamps).
