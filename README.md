@@ -50,8 +50,8 @@ pin-order checks pass on both builds of that run.
 
 **Release 1.0 has not been made.** That `make signoff` ended with exit status 2: its last step remade the
 late build before gathering the hand-off, and the late hand-off's check found a GDS that the late run had
-not judged (the frozen hand-off passed). Commit 0237ce7 fixes the step. The command took about eight and
-a half hours here (whole runs of about 200 and 170 minutes), more than a working session leaves. The
+not judged (the frozen hand-off passed). Commit 0237ce7 fixes the step. The command took seven hours here
+(03:41 to 10:40; whole runs of 199 and 169 minutes), more than a working session leaves. The
 commits after 10413ba change the hand-off (the abstract's pins opened, each stage's commit recorded, the
 gathering in `make signoff`) and stream the GDS without timestamps; they change no other layout script and
 no constraint.
@@ -67,10 +67,9 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 Open:
 
 - Release 1.0: no `make signoff` from a clean checkout has yet passed as a whole (above): the one of
-  10413ba signed off both builds but failed its late hand-off check.
-- The `make signoff` of 10413ba ends by making the late change again before gathering the hand-off, so
-  its late hand-off names a GDS that the late run did not judge; fixed after it (commit 0237ce7, which
-  gathers the views already built and streams the GDS without timestamps).
+  10413ba signed off both builds, then made the late change again before gathering the hand-off, so its
+  late hand-off named a GDS that the late run did not judge; fixed after it (commit 0237ce7, which
+  gathers the views already built and streams the GDS without timestamps), not yet run as a whole.
 - Hold buffers: 3,755 against an aim of 2,000. About 3,000 pad functional paths between gated clock
   branches and input ports; balancing the gated branches more closely was not tried.
 - Global routing overflow: 8,360 tracks before repair (6,774 before the scan reorder), all horizontal
