@@ -88,8 +88,12 @@ Open:
   hand-off check fails an obstruction within that spacing (`pin_access`); not yet in a signed-off run.
 - The hand-off manifest of builds made before commit 1a3353b names the commit checked out when it is
   gathered; from that commit each layout stage records its own.
-- The tiling enumeration needs Verilator's `-fno-life`, without which this Verilator gave wrong counts in
-  its testbench; whether the main bench meets the same fault was not checked.
+- The tiling enumeration needs Verilator's `-fno-life`, without which this Verilator (5.046) gave wrong
+  counts in its testbench: a counter updated in a loop that waits on the clock read its value from before
+  the loop. The main bench was built with that Verilator both with and without `-fno-life` (`--binary
+  --timing -O3`) and its twelve tests run at seed 1: each test printed the same lines and `BENCH PASS`
+  both ways (only the simulator's time and memory lines differ). Other seeds and the sign-off command's
+  own Verilator build of the bench were not compared.
 
 ## Using the repository
 
