@@ -117,7 +117,8 @@ layout, the registers' clock arrives 302.9 to 347.0 ps after the ``clk`` pin (me
 spread) and the macros' 195.4 to 209.2 ps after it, so the macros lead by about 118 ps. At the fast corner
 the registers' clock arrives 172.0 to 210.2 ps after the pin (mean 187.5 ps, 38.2 ps of spread) and the
 macros' 117.6 to 125.9 ps, a lead of about 66 ps. These are the project's clock check (``make check-clock``,
-derates off) on the layout that the flow of df96199 rebuilt from a clean checkout. The hand-off Liberty
+derates off) on the layout of release 1.0, built from a clean checkout of commit 0c06a18
+(record *Release 1.0: one make signoff from a clean checkout*). The hand-off Liberty
 views give the delay from the ``clk`` pin to the registers' mean arrival at each corner. Balance your tree to that delay, so that the
 neighbouring cores' and write buffer's registers see the edge that the budgets assume.
 

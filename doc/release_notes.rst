@@ -4,13 +4,12 @@ Stitcher release notes
 Release 1.0
 -----------
 
-Status: **not released**. Release 1.0 is one ``make signoff`` on a clean checkout with an empty build
-folder, which builds both builds below to GDS, runs the whole sign-off run of each, the own checks, the pin
-order checks and the hand-off, and gives SIGNOFF PASS for both. The run from commit df96199 failed four
-timing checks of the frozen build on a tool time-out (record *Release run from a clean checkout*). The run
-from commit 10413ba gave SIGNOFF PASS for both builds, but its last step remade the late build and the
-late hand-off's check then failed, so it ended with exit status 2 (record *Release 1.0 run from a clean
-checkout*). Release 1.0 is made by the next ``make signoff`` that passes from a clean checkout.
+Status: **released** from commit 0c06a18. Release 1.0 is the ``make signoff`` of that commit on a clean
+checkout with an empty build folder, run on 2026-12-23: it built both builds below to GDS, gave SIGNOFF
+PASS in the whole sign-off run of each, passed the own checks and the pin-order checks on both, and gathered
+and read back both hand-offs (record *Release 1.0: one make signoff from a clean checkout*). The runs of
+commits df96199 and 10413ba before it did not pass as a whole (records *Release run from a clean checkout*
+and *Release 1.0 run from a clean checkout*).
 
 What it holds
 ~~~~~~~~~~~~~
@@ -31,24 +30,30 @@ For each build, ``make handoff`` gathers into ``build/handoff/``: the GDS, DEF, 
 Liberty views at the slow and fast corners, each mode's constraints as written on the layout
 (``func`` and ``shift``) with the mode files they come from, the pin order (*Stitcher pin order*), and the
 summary of the build's whole sign-off run, with a manifest that gives each file's sha256, commit and run.
-The read-back check of the hand-off passed for the late build of flow df96199. From commit 6f1ad9d the
-abstract's obstructions are open around each pin and the check fails an obstruction within a layer's
-spacing of a pin; the builds of 10413ba were made before that and do not pass it (930 pin shapes under an
-obstruction).
+In release 1.0 the read-back check passed on both hand-offs: each file is present with its sha256, the
+outline and ports agree with the layout, the abstract's obstructions are open around each pin by the
+layer's widest spacing, and the summary of each build's whole run is SIGNOFF PASS and judged the GDS and
+DEF handed over.
 
 Sign-off
 ~~~~~~~~
 
-The frozen build of the ``make signoff`` of commit 10413ba has SIGNOFF PASS in that command's whole run:
-setup slack +14.9 ps at the slow corner, hold +6.8 ps, static IR drop 1.55% on VDD and 1.87% on VSS, power
-123.9 mW, the same figures as the layout of flow 23306da (records *Release 1.0 run from a clean checkout*
-and *Hold at its cause: scan order by clock branch*). The own checks and the pin-order checks pass on both
-builds of that run.
+Both builds of release 1.0 have SIGNOFF PASS in the whole runs of its ``make signoff`` (record *Release
+1.0: one make signoff from a clean checkout*):
 
-The late change built by the run of df96199 has SIGNOFF PASS in one whole run (configuration of commit
-2228801): setup slack +16.1 ps, hold +6.8 ps, IR drop 1.55% on VDD and 1.87% on VSS, power 123.9 mW;
-100 cells added, 48 removed, none moved and 188 nets rerouted against the frozen layout, with pins, pin
-order and outline unchanged (record *Release run from a clean checkout*).
+``dbf_stitcher``
+    28 checks passed; setup slack +14.9 ps at the slow corner, hold +6.8 ps, static IR drop 1.55% on VDD
+    and 1.87% on VSS, power 123.9 mW.
+
+``dbf_stitcher_late``
+    29 checks passed; setup slack +16.1 ps, hold +6.8 ps, IR drop 1.55% on VDD and 1.87% on VSS, power
+    123.9 mW; against the frozen layout 100 cells added, 48 removed, none moved and 188 nets rerouted, with
+    pins, pin order and outline unchanged.
+
+The own checks pass on both builds: SLVT 11.42% of 112,924 cells (112,976 in the late build), utilization
+55.83% at 1.6000:1, 867 signal pins on their edges, the four-state reset check, a shift through all eight
+chains, and a register clock skew of 44.1 ps at the slow corner (44.2 ps in the late build; limit 60). The
+engine's unit test on the late change and both pin-order checks pass.
 
 Known restrictions
 ~~~~~~~~~~~~~~~~~~
@@ -64,9 +69,8 @@ Known restrictions
   Liberty arcs through the macros (listed in the manifest), the IR drop and the power are estimates. The
   GDS holds the macros as black boxes, because the kit has no layout for them.
 * The kit has one set of extraction rules, so one SPEF serves the slow and the fast corner.
-* The LEF abstract obstructs M1 to M9 over the whole die. In builds from commit 6f1ad9d on, each pin's
-  layer is open around the pin by that layer's widest spacing; the builds of 10413ba still have the
-  obstruction over the pin shapes too.
+* The LEF abstract obstructs M1 to M9 over the whole die, except each pin's layer around the pin, which is
+  open by that layer's widest spacing.
 * Each scan flop inverts, and the chain order follows the clock tree, so it changes with the layout.
 * Hold slack at sign-off is +6.8 ps; the block's hold inside a flat chip-level timing can read a few ps
   worse than alone.
@@ -74,16 +78,10 @@ Known restrictions
 Open items
 ~~~~~~~~~~
 
-* Release 1.0 itself: one ``make signoff`` from a clean checkout that passes as a whole; the one of 10413ba
-  signed off both builds (setup +14.9 and +16.1 ps, hold +6.8 ps) and failed its late hand-off check.
 * Hold buffers: 3,755 against an aim of 2,000; the functional paths between gated clock branches and the
-  input ports hold about 3,000 of them.
+  input ports hold about 3,000 of them. A register tree built to a 15 ps skew goal gave more (4,238 at the
+  route stage against 3,608), so the default tree was kept.
 * Global routing overflow: 8,360 tracks before repair, all horizontal, with free tracks on every edge and
   no violation after detailed routing.
 * Size: 91,466 cells after synthesis at ``LINES`` = 4, about twice the first estimate of 48,000 and under
   the ceiling of 96,000.
-* Builds made before commit 1a3353b record no commit, and their hand-off manifest names the one checked
-  out when it is gathered.
-* The ``make signoff`` of 10413ba remakes the late change before gathering the hand-off, so its late
-  hand-off names a GDS that the late run did not judge; commit 0237ce7 gathers the views already built and
-  streams the GDS without timestamps.

@@ -43,6 +43,10 @@ Release 1.0 run           10413ba      sign-off         +14.9 ps    0          +
                           checkout)    PASS; late
                                        hand-off
                                        check failed)
+Release 1.0               0c06a18      sign-off         +14.9 ps    0          +6.8 ps     as above            0 router,   as above
+                          (clean       (both builds,    (sign-off)             (sign-off)                      deck pass
+                          checkout)    own checks and
+                                       hand-off pass)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -58,3 +62,4 @@ Records
 * `Hold at its cause: scan order by clock branch <08-hold-and-congestion.rst>`_
 * `Release run from a clean checkout <09-release-run.rst>`_
 * `Release 1.0 run from a clean checkout <10-release-1.0.rst>`_
+* `Release 1.0: one make signoff from a clean checkout <11-release-1.0.rst>`_

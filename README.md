@@ -14,11 +14,11 @@ group south-west of centre, ingress pins west and east, write-back pins south an
 
 ## Targets and results
 
-Measured on the frozen layout that `make signoff` built from a clean checkout of commit 10413ba, in that
-command's whole sign-off run of it (runs/10-release-1.0.rst), unless the row says otherwise. The figures
-equal those of the layout of flow 23306da (runs/08-hold-and-congestion.rst). Paths that touch the SRAM
-macros rest on their typical-only timing views, and the macros' power is the limits' figure, so those
-slacks and the IR drop are estimates.
+Measured on the frozen layout that `make signoff` built from a clean checkout of commit 0c06a18 (release
+1.0), in that command's whole sign-off run of it (runs/11-release-1.0.rst), unless the row says otherwise.
+The figures equal those of the layouts of flows 23306da and 10413ba (runs/08-hold-and-congestion.rst,
+runs/10-release-1.0.rst). Paths that touch the SRAM macros rest on their typical-only timing views, and the
+macros' power is the limits' figure, so those slacks and the IR drop are estimates.
 
 | target | limit | measured |
 | --- | --- | --- |
@@ -37,24 +37,18 @@ slacks and the IR drop are estimates.
 | Size | about 48,000 cells (ceiling 96,000) | 91,466 after synthesis, 112,924 after layout (see doc/plan.rst, Choice of `LINES`) |
 | Hold buffers | | 3,755 (13,390 before the scan reorder) |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the late build of flow 10413ba (runs/10-release-1.0.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the late build of release 1.0 (runs/11-release-1.0.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
 
 ## Status
 
-Signed off: **SIGNOFF PASS for both builds from one flow commit**, in the whole runs of one `make signoff`
-from a clean checkout of commit 10413ba (runs/10-release-1.0.rst): `dbf_stitcher` (28 checks, 199 minutes
-at 12 threads) setup +14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 123.9 mW; the late change (29
-checks, 169 minutes) setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
+**Release 1.0 is made, from commit 0c06a18.** One `make signoff` on a clean checkout of that commit with
+an empty build folder (runs/11-release-1.0.rst, 2026-12-23, 3 hours 40 minutes, exit status 0) rebuilt
+both builds to GDS and gave SIGNOFF PASS in the whole sign-off run of each: `dbf_stitcher` (28 checks, 98
+minutes at 12 threads) setup +14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 123.9 mW; the late change
+(29 checks, 97 minutes) setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
 rerouted, pins and outline unchanged. The own checks, the engine's unit test on the late change and the
-pin-order checks pass on both builds of that run.
-
-**Release 1.0 has not been made.** That `make signoff` ended with exit status 2: its last step remade the
-late build before gathering the hand-off, and the late hand-off's check found a GDS that the late run had
-not judged (the frozen hand-off passed). Commit 0237ce7 fixes the step. The command took seven hours here
-(03:41 to 10:40; whole runs of 199 and 169 minutes), more than a working session leaves. The
-commits after 10413ba change the hand-off (the abstract's pins opened, each stage's commit recorded, the
-gathering in `make signoff`) and stream the GDS without timestamps; they change no other layout script and
-no constraint.
+pin-order checks passed on both builds, and both hand-offs were gathered and read back with every item
+passed. The commits after 0c06a18 change only records and documents.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
@@ -66,12 +60,9 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 
 Open:
 
-- Release 1.0: no `make signoff` from a clean checkout has yet passed as a whole (above): the one of
-  10413ba signed off both builds, then made the late change again before gathering the hand-off, so its
-  late hand-off named a GDS that the late run did not judge; fixed after it (commit 0237ce7, which
-  gathers the views already built and streams the GDS without timestamps), not yet run as a whole.
 - Hold buffers: 3,755 against an aim of 2,000. About 3,000 pad functional paths between gated clock
-  branches and input ports; balancing the gated branches more closely was not tried.
+  branches and input ports. A register tree built to a 15 ps skew goal gave more hold buffers (4,238
+  against 3,608 at the route stage, runs/11-release-1.0.rst), so the default tree was kept.
 - Global routing overflow: 8,360 tracks before repair (6,774 before the scan reorder), all horizontal
   and with free tracks, over the vertical group's dense M6 straps, in the gap between the group and the
   wall, and over the wall's central macros. It was not removed; detailed routing leaves no violation.
@@ -83,11 +74,6 @@ Open:
   height beside stacked regions) are refused with code 3.
 - A picture whose only owner loses its configuration packet to a format error holds every later
   picture until a reset (doc/interface.rst).
-- The builds of release run 10413ba carry a LEF abstract that obstructs M1 to M9 over the pin shapes too.
-  From commit 6f1ad9d the flow opens each pin's layer around it by the layer's widest spacing and the
-  hand-off check fails an obstruction within that spacing (`pin_access`); not yet in a signed-off run.
-- The hand-off manifest of builds made before commit 1a3353b names the commit checked out when it is
-  gathered; from that commit each layout stage records its own.
 - The tiling enumeration needs Verilator's `-fno-life`, without which this Verilator (5.046) gave wrong
   counts in its testbench: a counter updated in a loop that waits on the clock read its value from before
   the loop. The main bench was built with that Verilator both with and without `-fno-life` (`--binary
