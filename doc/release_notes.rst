@@ -78,6 +78,8 @@ Known restrictions
 Open items
 ~~~~~~~~~~
 
+* The late build has not been judged with the sign-off command's release bars (``--release``); the frozen
+  build passes them (29 checks, its figures compared with the committed ones).
 * Hold buffers: 3,755 against an aim of 2,000; the functional paths between gated clock branches and the
   input ports hold about 3,000 of them. A register tree built to a 15 ps skew goal gave more (4,238 at the
   route stage against 3,608), so the default tree was kept.

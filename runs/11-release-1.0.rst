@@ -139,6 +139,23 @@ ten spoil cases in ``tests/cases/handoff`` failed on its item.
 ``make signoff`` ended with exit status 0 at 20:26:31, 3 hours 40 minutes after it started. This is
 release 1.0.
 
+The release bars
+----------------
+
+The ``make signoff`` runs the whole sign-off runs with the ordinary bars. After it, the frozen build of the
+same clone was judged once more with the command's release bars, under which no item may stand open and
+the committed figures are compared (``signoff run signoff/dbf_stitcher.toml -j 12 --release --out
+build/signoff/release_frozen``, 20:32 to 22:12, 100 minutes):
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dbf_stitcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals that of the run above, and ``record`` compared them with runs/signoff.csv. The late
+build was not judged with the release bars: a second run of about 100 minutes did not fit in the time
+left. Its configuration has, like the frozen one's, no pending row, extra bench or release-only fault.
+
 Tried beside the run: a tighter register tree
 ---------------------------------------------
 

@@ -48,7 +48,9 @@ minutes at 12 threads) setup +14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 1
 (29 checks, 97 minutes) setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
 rerouted, pins and outline unchanged. The own checks, the engine's unit test on the late change and the
 pin-order checks passed on both builds, and both hand-offs were gathered and read back with every item
-passed. The commits after 0c06a18 change only records and documents.
+passed. Judged again with the command's release bars (`--release`), the frozen build of that clone gave
+SIGNOFF PASS with 29 checks, its figures compared with runs/signoff.csv; the late build was not judged
+with them (below). The commits after 0c06a18 change only records and documents.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
@@ -60,6 +62,9 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 
 Open:
 
+- The late build of release 1.0 has not been judged with the release bars (`signoff run --release`); its
+  ordinary whole run passed, and a second run of about 100 minutes did not fit in the time left. The
+  frozen build passes them.
 - Hold buffers: 3,755 against an aim of 2,000. About 3,000 pad functional paths between gated clock
   branches and input ports. A register tree built to a 15 ps skew goal gave more hold buffers (4,238
   against 3,608 at the route stage, runs/11-release-1.0.rst), so the default tree was kept.
