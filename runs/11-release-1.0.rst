@@ -142,10 +142,12 @@ release 1.0.
 The release bars
 ----------------
 
-The ``make signoff`` runs the whole sign-off runs with the ordinary bars. After it, the frozen build of the
-same clone was judged once more with the command's release bars, under which no item may stand open and
-the committed figures are compared (``signoff run signoff/dbf_stitcher.toml -j 12 --release --out
-build/signoff/release_frozen``, 20:32 to 22:12, 100 minutes):
+The ``make signoff`` runs the whole sign-off runs with the ordinary bars and with ``--record``, under which
+the ``record`` check writes the figures to runs/signoff.csv instead of comparing them. After it, the frozen
+build of the same clone was judged once more with the command's release bars, under which no item may stand
+open, and without ``--record``, so that ``record`` compared its figures with the committed ones (``signoff
+run signoff/dbf_stitcher.toml -j 12 --release --out build/signoff/release_frozen``, 20:32 to 22:12, 100
+minutes):
 
 ::
 
