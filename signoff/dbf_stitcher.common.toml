@@ -9,7 +9,10 @@ patience = 6
 # Zero bits of the write-back word
 [[allow]]
 what = "constant_output"
-names = ["wb_data[24*]", "wb_data[25*]"]
+names = [
+  "wb_data[240]", "wb_data[241]", "wb_data[242]", "wb_data[243]", "wb_data[244]", "wb_data[245]", "wb_data[246]", "wb_data[247]",
+  "wb_data[248]", "wb_data[249]", "wb_data[250]", "wb_data[251]", "wb_data[252]", "wb_data[253]", "wb_data[254]", "wb_data[255]",
+]
 reason = "wb_data bits 255 to 240 are specified as 0: a beat carries 24 samples of 10 bits"
 
 # Functional ports in scan shift
