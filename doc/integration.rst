@@ -176,7 +176,8 @@ quadrants 1 and 3, and at the bottom edge only 0 and 2. Bits 255 to 240 of ``wb_
 
 These order rules hold, and no others:
 
-* The four quadrants of a region leave one after another, in the order 0, 1, 2, 3.
+* The four quadrants of a region leave in the order 0, 1, 2, 3. Horizontal chroma beats may leave between
+  the quadrants of a region, and no other beat does.
 * A horizontal segment's luma beat leaves before its chroma beat.
 * Beats of different segments and regions leave in the order in which their last filter pass completes.
 
@@ -243,8 +244,9 @@ software may do, and the block does not recover from breaking them:
   passes, a horizontal boundary lacks a horizontal span on either side of it. One region of the full
   height beside two stacked regions is such a layout; bands that are each split vertically are accepted.
   The refused picture's data is still accepted and discarded.
-* Format errors: a picture whose only owner loses its configuration packet to a format error holds every
-  later picture until a reset, because configurations are taken in picture order.
+* Format errors: after a format error the core must send the broken packet again before the next packet of
+  that picture. A picture that lacks an owner's configuration packet or one of its sides is never done, and
+  it holds every later picture until a reset, because configurations are taken in picture order.
 * Middle slices: a core whose region lies between two horizontal spans must send its side of a column's
   upper span before its side of the same column's lower span. Decoding top to bottom gives this order; the
   other order can leave the core held by ``ready`` behind its own later data, and the stitcher then stops.

@@ -245,8 +245,8 @@ Cr, row r, column c                      20 + 2r + c
 =======================================  ===================
 
 At the picture's top edge only quadrants 1 and 3 leave, at the bottom edge only 0 and 2. The quadrants
-of a region leave in the order 0, 1, 2, 3. Horizontal chroma beats may leave between them, but no quadrant
-of another region does.
+of a region leave in the order 0, 1, 2, 3. Horizontal chroma beats may leave between the quadrants of a region, and
+no other beat does.
 
 Horizontal luma (kind 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +296,8 @@ Kind        Position               Meaning
 
 A span is done when the write-back beat that carries the last of its filtered samples has been accepted
 (its crossing regions included). A picture is done after the last of its spans, or, for a picture of one
-region, as soon as its configuration is complete.
+region, as soon as its configuration is complete. Picture-done events come in picture order, except that of a
+picture of one region, which may come before an earlier picture's.
 
 Error codes (kind 3); ``done_x`` holds the core's number where one port is at fault:
 
@@ -306,17 +307,24 @@ Code  Name                      Cause and outcome
 1     format                    A beat out of place on port ``done_x``: kind 3, a strip beat not after a
                                 record or first strip, a record or configuration beat inside a side, or a
                                 configuration beat 1 not after beat 0. The partial packet is dropped and the
-                                port waits for the next record or configuration beat 0.
+                                port waits for the next record or configuration beat 0. A record or
+                                configuration beat 0 that breaks a packet starts the next packet. Until one
+                                arrives, every other beat is dropped without an event. ``done_pic`` is 0.
 2     mismatch                  Configuration copies of picture ``done_pic`` differ. The picture is refused.
+                                Copies differ when any bit but the zero fields differs, the fields of an
+                                invalid region descriptor included. ``done_x`` is the port whose copy
+                                differed from the first.
 3     refused                   Configuration of picture ``done_pic`` breaks a rule of Pictures and regions.
                                 The picture is refused. One event is given for each owner's copy, with
                                 ``done_x`` the port that sent it.
 4     abandoned                 After a reset, a core that owns a region of picture ``done_pic`` sent a
                                 later picture's configuration before this one was complete, and the picture
-                                is dropped; or core ``done_x`` sent the configuration of picture ``done_pic``
+                                is dropped (``done_x`` is the owner that sent the later configuration); or
+                                core ``done_x`` sent the configuration of picture ``done_pic``
                                 after a later picture was taken, and its copy and data are dropped.
 5     stray                     A side on port ``done_x`` belongs to no span of its picture, or its picture
-                                has no configuration. The side is dropped.
+                                has no configuration (no copy of it is in the table). The side is dropped.
+                                ``done_pic`` is the side's picture.
 ====  ========================  ================================================================
 
 The data of a refused or dropped picture is accepted and discarded.
@@ -412,7 +420,8 @@ A read and a write of one bank group in    The read goes first; the write waits 
 one cycle
 Configuration against data                 A side of picture P is accepted only once every owner's copy
                                            of P's configuration has arrived and agreed; until then its
-                                           port is held. A configuration beyond the current and the next
+                                           port is held. A side of a picture with some but not all of its
+                                           copies is held. A configuration beyond the current and the next
                                            picture is held until the current picture is done.
 Refused or dropped configuration           Error event; the picture's data is accepted and discarded.
 Write-back held not ready                  Beats wait in the write-back queue; when it is full the
@@ -429,9 +438,16 @@ even when the table is empty. A copy of a picture that is not in the table and i
 one taken comes from a core that was behind the others at a reset: it is taken and dropped with code 4,
 and that core's data of the picture is discarded. The exception is a copy of the last picture that was
 refused or dropped, which is discarded with its data as that picture's other copies were: with its own
-code 3 event after a refusal, and with no event after a mismatch or an abandonment. Note that a picture whose only owner loses its
-configuration packet to a format error holds every later picture until a reset. A picture of one region has no span and is done as soon as its configuration is
-complete, so its done event may come before that of an earlier picture.
+code 3 event after a refusal, and with no event after a mismatch or an abandonment.
+
+A copy is later when its number is 1 to 7 above the last picture taken, modulo 16. At 8 to 15 above, it
+counts as earlier and is dropped with code 4. So a core must not send the configuration of picture P until
+picture P - 7 is done, refused or dropped. When copies of two pictures are offered together as the first
+after a reset, either may be taken first. The other then waits or is dropped with code 4, as above.
+
+After a format error the core must send the broken packet again before the next packet of that picture. A
+picture that lacks an owner's configuration packet or one of its sides is never done, and it holds every
+later picture until a reset.
 
 Reset
 ~~~~~

@@ -60,8 +60,9 @@ Known restrictions
 
 * Configurations in which a point where a vertical boundary meets a horizontal one lacks a horizontal span
   on either side (one region of the full height beside two stacked regions) are refused with error code 3.
-* A picture whose only owner loses its configuration packet to a format error holds every later picture
-  until a reset.
+* After a format error the core must send the broken packet again before the next packet of that picture.
+  A picture that lacks an owner's configuration packet or one of its sides is never done, and it holds
+  every later picture until a reset.
 * A core whose region is a middle slice must send its side of a column's upper horizontal span before its
   side of the lower one; the other order can stop the stitcher.
 * Only ``LINES`` = 4 is implemented; the RTL refuses any other value at elaboration.

@@ -77,8 +77,9 @@ Open:
   and `LINES` = 8 about 101,000, over the ceiling, so `LINES` stays at 4 (doc/plan.rst).
 - Layouts in which a crossing point has a horizontal span on one side only (one region of the full
   height beside stacked regions) are refused with code 3.
-- A picture whose only owner loses its configuration packet to a format error holds every later
-  picture until a reset (doc/interface.rst).
+- After a format error the core must send the broken packet again before the next packet of that
+  picture. A picture that lacks an owner's configuration packet or one of its sides is never done, and
+  it holds every later picture until a reset (doc/interface.rst).
 - The tiling enumeration needs Verilator's `-fno-life`, without which this Verilator (5.046) gave wrong
   counts in its testbench: a counter updated in a loop that waits on the clock read its value from before
   the loop. The main bench was built with that Verilator both with and without `-fno-life` (`--binary
