@@ -663,12 +663,14 @@ module boundary_tracker
   end
 
   // Take the sides that were served or dropped
+  // A stray side waits in its assembler while its port's stray count is full, because events cannot be refused.
   logic [3:0] stray;
+  logic [3:0][1:0] stray_count;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      stray[q] = ready[q] & (plan[q].action == ACTION_STRAY);
-      side_take[q] = (ready[q] & ((plan[q].action == ACTION_DROP) | (plan[q].action == ACTION_STRAY)))
+      stray[q] = ready[q] & (plan[q].action == ACTION_STRAY) & (stray_count[q] != 2'd3);
+      side_take[q] = (ready[q] & (plan[q].action == ACTION_DROP)) | stray[q]
                      | write_grant[q] | (tile_grant & (tile_port == 2'(q)))
                      | (engine_grant & (engine_port == 2'(q)));
     end
@@ -1032,7 +1034,6 @@ module boundary_tracker
 
   // Events, one a cycle
   logic [3:0][1:0] format_count;
-  logic [3:0][1:0] stray_count;
   logic [3:0][3:0] stray_pic;
   logic event_valid;
   logic [1:0] event_kind;
@@ -1121,7 +1122,7 @@ module boundary_tracker
         end else if (~format_error[q] & format_sent[q]) begin
           format_count[q] <= format_count[q] - 2'd1;
         end
-        if (stray[q] & ~stray_sent[q] & (stray_count[q] != 2'd3)) begin
+        if (stray[q] & ~stray_sent[q]) begin
           stray_count[q] <= stray_count[q] + 2'd1;
         end else if (~stray[q] & stray_sent[q]) begin
           stray_count[q] <= stray_count[q] - 2'd1;
