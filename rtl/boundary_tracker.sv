@@ -18,6 +18,7 @@ module boundary_tracker
   input  config_t [3:0] config_data,
   output logic [3:0] config_take,
   input  logic [3:0] format_error,
+  output logic [3:0] port_hold,
   output logic [4:0] mem_enable,
   output logic [4:0] mem_write,
   output logic [4:0][7:0] mem_address,
@@ -1033,7 +1034,7 @@ module boundary_tracker
   end
 
   // Events, one a cycle
-  logic [3:0][1:0] format_count;
+  logic [3:0][2:0] format_count;
   logic [3:0][3:0] stray_pic;
   logic event_valid;
   logic [1:0] event_kind;
@@ -1067,7 +1068,7 @@ module boundary_tracker
       config_error_take = 1'b1;
     end else begin
       for (int q = 3; q >= 0; q--) begin
-        if (format_count[q] != 2'd0) begin
+        if (format_count[q] != 3'd0) begin
           event_valid = 1'b1;
           event_code = ERROR_FORMAT;
           event_x = 10'(q);
@@ -1117,10 +1118,10 @@ module boundary_tracker
       stray_count <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        if (format_error[q] & ~format_sent[q] & (format_count[q] != 2'd3)) begin
-          format_count[q] <= format_count[q] + 2'd1;
+        if (format_error[q] & ~format_sent[q]) begin
+          format_count[q] <= format_count[q] + 3'd1;
         end else if (~format_error[q] & format_sent[q]) begin
-          format_count[q] <= format_count[q] - 2'd1;
+          format_count[q] <= format_count[q] - 3'd1;
         end
         if (stray[q] & ~stray_sent[q]) begin
           stray_count[q] <= stray_count[q] + 2'd1;
@@ -1128,6 +1129,16 @@ module boundary_tracker
           stray_count[q] <= stray_count[q] - 2'd1;
         end
       end
+    end
+  end
+
+  // Hold a port from four queued format events
+  // Events have no back-pressure, so a port's ready closes once four of its format events wait. Ready is registered,
+  // so its pin register and skid buffer can still bring two bad beats and its error register one more, and the
+  // count reaches at most seven.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      port_hold[q] = format_count[q][2];
     end
   end
 
@@ -1179,6 +1190,10 @@ module boundary_tracker
       for (int g = 0; g < 5; g++) begin
         assert (~(read_now[g] & held_valid[g] & (held_address[g] == winner.address)))
           else $error("read of group %0d before its write landed", g);
+      end
+      for (int q = 0; q < 4; q++) begin
+        assert (~(format_error[q] & ~format_sent[q] & (format_count[q] == 3'd7)))
+          else $error("format event count of port %0d overflows", q);
       end
     end
   end

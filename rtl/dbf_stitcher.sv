@@ -64,6 +64,7 @@ module dbf_stitcher
   config_t [3:0] config_data;
   logic [3:0] config_take;
   logic [3:0] format_error;
+  logic [3:0] port_hold;
   logic [4:0] mem_enable;
   logic [4:0] mem_write;
   logic [4:0][7:0] mem_address;
@@ -113,7 +114,7 @@ module dbf_stitcher
     ) u_ingress (
       .clk(clk),
       .rst(rst),
-      .port_open(port_open),
+      .port_open(port_open & ~port_hold[n]),
       .scan_en(scan_en),
       .in_valid(in_valid[n]),
       .in_ready(in_ready[n]),
@@ -149,6 +150,7 @@ module dbf_stitcher
     .config_data(config_data),
     .config_take(config_take),
     .format_error(format_error),
+    .port_hold(port_hold),
     .mem_enable(mem_enable),
     .mem_write(mem_write),
     .mem_address(mem_address),
