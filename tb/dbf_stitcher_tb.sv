@@ -1288,6 +1288,147 @@ module dbf_stitcher_tb;
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(40000);
     report_throughput(p);
+
+    // The bench may have twelve runs at most, so the vertical-only windows share the workload's run, after its
+    // figures. They report their own errors and let the run go on.
+    test_vertical_windows();
+  endtask
+
+  function automatic int next_picture_number();
+    if (pictures.size() == 0)
+      return 1;
+    return (pictures[pictures.size() - 1].cfg.pic + 1) % 16;
+  endfunction
+
+  // Regions whose samples depend on vertical segments alone
+  function automatic bit vertical_region(int p, int u);
+    if (pictures[p].units[u].kind != UNIT_REGION)
+      return 0;
+    foreach (pictures[p].units[u].depends[i])
+      if (pictures[p].segments[pictures[p].units[u].depends[i]].dir != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit vertical_regions_written(int p);
+    foreach (pictures[p].units[u])
+      if (vertical_region(p, u) && pictures[p].units[u].done_cycle < 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Send every core's vertical sides, the Q sides some segments behind the P sides, and hold its horizontal sides
+  // until every region of vertical segments alone is written, so that no horizontal pass or beat enters the window
+  task automatic send_vertical_first(int p, int q_behind);
+    int start = cycle;
+    int held_segment [4][$];
+    bit held_side [4][$];
+    picture_model m = pictures[p];
+
+    for (int core = 0; core < 4; core++) begin
+      if (!m.owns_region(core))
+        continue;
+      queue_config(core, p, 0);
+      plan_core(m, core, ORDER_VERTICAL_FIRST);
+      foreach (planned_segments[i])
+        if (m.segments[planned_segments[i]].dir == 0) begin
+          queue_side(core, p, planned_segments[i], planned_sides[i], planned_sides[i] ? start + 3 * q_behind : 0);
+        end else begin
+          held_segment[core].push_back(planned_segments[i]);
+          held_side[core].push_back(planned_sides[i]);
+        end
+    end
+
+    // Release the horizontal sides after the vertical regions
+    watchdog_cycle = cycle + 20000;
+    while (!vertical_regions_written(p))
+      @(posedge clk);
+    $display("vertical window: regions written by cycle %0d, horizontal sides follow", cycle);
+    for (int core = 0; core < 4; core++)
+      foreach (held_segment[core][i])
+        queue_side(core, p, held_segment[core][i], held_side[core][i], 0);
+    wait_finished(20000);
+  endtask
+
+  // The window runs from the last beat of the first full region of vertical segments alone to the last beat of
+  // the last such region, and counts the regions that end inside it, two beats for each vertical segment. The
+  // vertical segments of a crossing region can take engine passes inside the window, but their region leaves
+  // after it with the horizontal sides, so the window is shortened by one cycle for each of them. The window
+  // fails below 500 segments each 1,000 cycles, that is, when more cycles than those pass without a region beat.
+  function automatic int report_vertical_window(int p, string name);
+    picture_model m = pictures[p];
+    int first = -1;
+    int last = -1;
+    int segments = 0;
+    int beats = 0;
+    int allowance = 0;
+    int length;
+    int rate;
+
+    // Find the first and the last full region
+    foreach (m.units[u])
+      if (vertical_region(p, u) && m.units[u].quadrants == 'b1111) begin
+        if (first < 0 || m.units[u].done_cycle < first)
+          first = m.units[u].done_cycle;
+        if (m.units[u].done_cycle > last)
+          last = m.units[u].done_cycle;
+      end
+
+    // Shorten the window by the vertical passes of the crossing regions
+    foreach (m.units[u])
+      if (m.units[u].kind == UNIT_REGION && !vertical_region(p, u))
+        foreach (m.units[u].depends[i])
+          if (m.segments[m.units[u].depends[i]].dir == 0)
+            allowance++;
+    length = last - first - allowance;
+    if (first < 0 || length <= 0) begin
+      error($sformatf("vertical window %s: too few full regions written to measure", name));
+      return 0;
+    end
+
+    // Count the regions that end inside the window
+    foreach (m.units[u])
+      if (vertical_region(p, u) && m.units[u].done_cycle > first && m.units[u].done_cycle <= last) begin
+        segments += m.units[u].depends.size();
+        beats += $countones(m.units[u].quadrants);
+      end
+    rate = segments * 1000 / length;
+    $display("vertical window %s: cycles %0d to %0d less %0d, %0d segments in %0d region beats: %0d segments and %0d beats each 1,000 cycles",
+             name, first, last, allowance, segments, beats, rate, beats * 1000 / length);
+    if (segments * 1000 < 500 * length)
+      error($sformatf("vertical window %s: %0d segments each 1,000 cycles, below 500", name, rate));
+    return rate;
+  endfunction
+
+  // Vertical-only windows: two spans with their sides in step, the same with the Q sides 20 segments behind, and
+  // three spans in four columns, where cores 1 and 2 each carry two spans and the streams allow exactly 500
+  task automatic test_vertical_windows();
+    int p;
+    int rate;
+    int lowest = 1000;
+
+    $display("vertical window a: 256x1024 in a 2x2 grid, vertical sides first, both sides in step");
+    p = add_picture(grid_2x2(next_picture_number(), 256, 1024, 128, 512), default_profile(seed + 30), PICTURE_ACTIVE);
+    send_vertical_first(p, 0);
+    rate = report_vertical_window(p, "a");
+    if (rate < lowest)
+      lowest = rate;
+
+    $display("vertical window b: the same with the Q sides 20 segments behind the P sides");
+    p = add_picture(grid_2x2(next_picture_number(), 256, 1024, 128, 512), default_profile(seed + 31), PICTURE_ACTIVE);
+    send_vertical_first(p, 20);
+    rate = report_vertical_window(p, "b");
+    if (rate < lowest)
+      lowest = rate;
+
+    $display("vertical window c: 64x1024 in four columns, cores 1 and 2 alternate between their two spans");
+    p = add_picture(grid_4x1(next_picture_number(), 64, 1024), default_profile(seed + 32), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(20000);
+    rate = report_vertical_window(p, "c");
+    if (rate < lowest)
+      lowest = rate;
+    $display("vertical windows: at least %0d segments each 1,000 cycles", lowest);
   endtask
 
   // Send the sides of some segments uncontended, with the second sides timed as asked
@@ -2024,6 +2165,7 @@ module dbf_stitcher_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "vertical_windows": test_vertical_windows();
       "latency": test_latency();
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
