@@ -1289,9 +1289,10 @@ module dbf_stitcher_tb;
     wait_finished(40000);
     report_throughput(p);
 
-    // The bench may have twelve runs at most, so the vertical-only windows share the workload's run, after its
-    // figures. They report their own errors and let the run go on.
+    // The bench may have twelve runs at most, so these parts share the workload's run, after its figures. Each
+    // reports its own errors and lets the run go on unless the stitcher stops.
     test_vertical_windows();
+    test_format_errors();
   endtask
 
   function automatic int next_picture_number();
@@ -1429,6 +1430,69 @@ module dbf_stitcher_tb;
     if (rate < lowest)
       lowest = rate;
     $display("vertical windows: at least %0d segments each 1,000 cycles", lowest);
+  endtask
+
+  // Format-error floods: after its configuration every core sends n pairs of a record and a kind 3 beat, a format
+  // error every second cycle on each port, and then its sides. For odd n, ports 2 and 3 run a cycle behind, so
+  // that two errors are made in every cycle rather than four in every second one.
+  task automatic test_format_errors();
+    int p;
+    int start;
+    int not_before;
+    logic [127:0] record;
+    int at_done [4];
+    int missing [4];
+
+    for (int n = 6; n <= 12; n++) begin
+      p = add_picture(grid_2x2(next_picture_number(), 128, 64, 64, 32), default_profile(seed + 50 + n),
+                      PICTURE_ACTIVE);
+      $display("format errors: %0d record and kind 3 pairs on every port, ports 2 and 3 %0s", n,
+               (n % 2 == 1) ? "a cycle behind" : "in step");
+      start = cycle + 2;
+
+      // Queue the configuration, the pairs and the sides of each core
+      for (int core = 0; core < 4; core++) begin
+        not_before = start + ((n % 2 == 1 && core >= 2) ? 1 : 0);
+        plan_core(pictures[p], core, ORDER_INTERLEAVE);
+        record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
+        queue_config(core, p, not_before);
+        for (int i = 0; i < n; i++) begin
+          push_beat(core, record, 2'd1, not_before, -1, -1, 0, 0);
+          push_beat(core, 128'h0, 2'd3, not_before, -1, -1, 0, 0);
+          expect_error(1, -1, core);
+        end
+        foreach (planned_segments[i])
+          queue_side(core, p, planned_segments[i], planned_sides[i], not_before);
+      end
+
+      // Wait for the picture; every error was made before its last side, so none may follow its done event
+      watchdog_cycle = cycle + 20000;
+      while (!queues_empty() || picture_state[p] == PICTURE_ACTIVE)
+        @(posedge clk);
+      at_done = '{0, 0, 0, 0};
+      foreach (expected_errors[i])
+        if (expected_errors[i].code == 1)
+          at_done[expected_errors[i].port]++;
+      wait_cycles(4 * n + 16);
+
+      // Count the events that never came, then forget them
+      missing = '{0, 0, 0, 0};
+      for (int i = expected_errors.size() - 1; i >= 0; i--)
+        if (expected_errors[i].code == 1) begin
+          missing[expected_errors[i].port]++;
+          expected_errors.delete(i);
+        end
+      $display("format errors: code 1 events on ports 0 to 3: %0d %0d %0d %0d of %0d", n - missing[0],
+               n - missing[1], n - missing[2], n - missing[3], n);
+      for (int port = 0; port < 4; port++) begin
+        if (missing[port] > 0)
+          error($sformatf("format errors: port %0d made %0d errors, but %0d code 1 events came", port, n,
+                          n - missing[port]));
+        if (at_done[port] > missing[port])
+          error($sformatf("format errors: %0d code 1 events of port %0d came after the picture's done event",
+                          at_done[port] - missing[port], port));
+      end
+    end
   endtask
 
   // Send the sides of some segments uncontended, with the second sides timed as asked
@@ -2166,6 +2230,7 @@ module dbf_stitcher_tb;
     case (name)
       "workload": test_workload();
       "vertical_windows": test_vertical_windows();
+      "format_errors": test_format_errors();
       "latency": test_latency();
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
