@@ -1293,6 +1293,7 @@ module dbf_stitcher_tb;
     // reports its own errors and lets the run go on unless the stitcher stops.
     test_vertical_windows();
     test_format_errors();
+    test_wide_picture();
   endtask
 
   function automatic int next_picture_number();
@@ -1493,6 +1494,27 @@ module dbf_stitcher_tb;
                           at_done[port] - missing[port], port));
       end
     end
+  endtask
+
+  // A picture 4,096 samples wide is filtered. One 4,096 rows high is refused, because the regions at its bottom
+  // edge would need wb_y = 1024.
+  task automatic test_wide_picture();
+    int p;
+    int u;
+
+    $display("wide picture: 256x4096 in a 2x2 grid is refused");
+    queue_refused(grid_2x2(next_picture_number(), 256, 4096, 128, 2048), 3);
+    wait_finished(20000);
+
+    p = add_picture(grid_2x2(next_picture_number(), 4096, 2160, 2048, 1088), default_profile(seed + 60),
+                    PICTURE_ACTIVE);
+    $display("wide picture: 4096x2160 in a 2x2 grid, %0d segments, cores interleave their spans",
+             pictures[p].segments.size());
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(40000);
+    u = find_unit(p, UNIT_LUMA, 4092, 1088);
+    $display("wide picture: the luma beat of columns 4092 to 4095 was accepted in cycle %0d",
+             pictures[p].units[u].done_cycle);
   endtask
 
   // Send the sides of some segments uncontended, with the second sides timed as asked
@@ -2231,6 +2253,7 @@ module dbf_stitcher_tb;
       "workload": test_workload();
       "vertical_windows": test_vertical_windows();
       "format_errors": test_format_errors();
+      "wide_picture": test_wide_picture();
       "latency": test_latency();
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
