@@ -173,6 +173,8 @@ module dbf_stitcher_tb;
   int last_output = 0;
   int watchdog_cycle = 200000;
   int beats_accepted = 0;
+  int beats_by_kind [3] = '{0, 0, 0};
+  int chroma_beats_by_slots [4] = '{0, 0, 0, 0};
   int first_side_cycle = -1;
   int hold_from = -1;
   int hold_to = -1;
@@ -775,6 +777,10 @@ module dbf_stitcher_tb;
       ready_dropped = 1;
     if (wb_valid === 1'b1 && wb_ready === 1'b1) begin
       beats_accepted++;
+      if (wb_kind != 2'd3)
+        beats_by_kind[wb_kind]++;
+      if (wb_kind == 2'd2)
+        chroma_beats_by_slots[$countones(wb_mask)]++;
       last_activity = cycle;
       last_output = cycle;
       held_this_beat = 0;
@@ -1210,6 +1216,11 @@ module dbf_stitcher_tb;
     $display("FIGURE picture_segments_per_kcycle %0d",
              (count * 1000 + (finish[count - 1] - first_side_cycle) / 2) / (finish[count - 1] - first_side_cycle));
     $display("FIGURE cycles %0d", finish[count - 1] - first_side_cycle);
+    $display("write-back: %0d beats in %0d cycles, %0d each 1,000 cycles: %0d region quadrants, %0d horizontal luma, %0d horizontal chroma (%0d of one segment, %0d of two, %0d of three)",
+             beats_accepted, finish[count - 1] - first_side_cycle,
+             (beats_accepted * 1000 + (finish[count - 1] - first_side_cycle) / 2) / (finish[count - 1] - first_side_cycle),
+             beats_by_kind[0], beats_by_kind[1], beats_by_kind[2], chroma_beats_by_slots[1], chroma_beats_by_slots[2],
+             chroma_beats_by_slots[3]);
     $display("FIGURE window_start_ns %0d", int'(low * period_ns));
     $display("FIGURE window_end_ns %0d", int'(high * period_ns));
   endtask
