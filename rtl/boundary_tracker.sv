@@ -255,6 +255,20 @@ module boundary_tracker
 
   match_t [3:0] match_next;
   match_t [3:0] match;
+  logic [3:0] match_fresh;
+
+  // Look up the port's head beat while a vertical side waits with a SIDE plan made from the record in its
+  // assembler. That side's match no longer changes, so it is kept, and the next record's match is ready in
+  // the cycle the side is taken.
+  logic [3:0] loaded;
+  logic [3:0] look_ahead;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      look_ahead[q] = record_valid[q] & plan[q].valid & (plan[q].action == ACTION_SIDE) & ~plan[q].dir
+                      & ~loaded[q];
+    end
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_match
     /* verilator lint_off UNUSEDSIGNAL */
@@ -264,7 +278,7 @@ module boundary_tracker
     logic [9:0] position;
     match_t m;
 
-    assign record = lookup_record[q];
+    assign record = (record_valid[q] & ~look_ahead[q]) ? side_record[q] : lookup_record[q];
     assign index = record.dir ? record.pos_x : record.pos_y;
     assign position = record.dir ? record.pos_y : record.pos_x;
 
@@ -322,17 +336,25 @@ module boundary_tracker
     end
   end
 
-  logic [3:0] match_fresh;
-
+  // Keep a waiting side's match while looking ahead
   always_ff @(posedge clk) begin
-    match <= match_next;
+    for (int q = 0; q < 4; q++) begin
+      if (~look_ahead[q] | lookup_fresh[q]) begin
+        match[q] <= match_next[q];
+      end
+    end
   end
 
+  // A match is fresh when it describes the record in the assembler in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       match_fresh <= 4'b0000;
+      loaded <= 4'b0000;
     end else begin
-      match_fresh <= lookup_fresh;
+      for (int q = 0; q < 4; q++) begin
+        match_fresh[q] <= look_ahead[q] | (record_valid[q] ? ~lookup_fresh[q] : lookup_fresh[q]);
+      end
+      loaded <= lookup_fresh;
     end
   end
 

@@ -35,7 +35,8 @@ module ingress
     RESYNC = 3'd2,
     STRIP0 = 3'd3,
     STRIP1 = 3'd4,
-    CONFIG1 = 3'd5
+    CONFIG1 = 3'd5,
+    FULL = 3'd6
   } parse_e;
 
   logic pin_valid;
@@ -53,14 +54,17 @@ module ingress
   parse_e state;
   parse_e state_next;
   logic [127:0] first_beat;
+  logic [111:0] last_beat;
   logic load_record;
   logic load_first;
+  logic load_last;
   logic error;
   logic head_record;
   logic head_strip;
   logic head_config0;
   logic head_config1;
   logic first_clk;
+  logic last_clk;
   logic record_clk;
   logic [3:0] first_pic;
 
@@ -127,8 +131,21 @@ module ingress
     pop = 1'b0;
     load_record = 1'b0;
     load_first = 1'b0;
+    load_last = 1'b0;
     error = 1'b0;
-    if (head_valid) begin
+
+    // Load the next side's record in the cycle the held side is taken
+    if ((state == FULL) & side_take) begin
+      if (head_valid & head_record) begin
+        pop = 1'b1;
+        load_record = 1'b1;
+        state_next = STRIP0;
+      end else begin
+        state_next = IDLE;
+      end
+    end
+
+    if (head_valid & (state != FULL)) begin
       case (state)
         SYNC: begin
           pop = 1'b1;
@@ -147,13 +164,15 @@ module ingress
           end
         end
         STRIP1: begin
+          pop = 1'b1;
           if (head_strip) begin
-            pop = side_take;
             if (side_take) begin
               state_next = IDLE;
+            end else begin
+              load_last = 1'b1;
+              state_next = FULL;
             end
           end else begin
-            pop = 1'b1;
             error = 1'b1;
           end
         end
@@ -203,7 +222,7 @@ module ingress
     end
   end
 
-  // Side assembler: the record and the first strip beat, or configuration beat 0
+  // Side assembler: the record and the strip beats, or configuration beat 0
   clock_gate u_record_gate (
     .clk(clk),
     .enable(load_record),
@@ -226,15 +245,26 @@ module ingress
     first_beat <= head_data;
   end
 
-  // Offer the tracker a record to look up: the one in the assembler, or else the head beat. The lookup is
-  // fresh when it describes the record that the assembler holds in the next cycle.
-  assign lookup_record = record_valid ? side_record : head_data;
-  assign lookup_fresh = record_valid ? ~load_record : load_record;
+  // Keep the last strip beat of a side that waits, so that the skid buffer moves on to the next side
+  clock_gate u_last_gate (
+    .clk(clk),
+    .enable(load_last),
+    .scan_en(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_beat <= head_data[111:0];
+  end
+
+  // Offer the head beat to the tracker's lookup, fresh when it enters the assembler
+  assign lookup_record = head_data;
+  assign lookup_fresh = load_record;
 
   // Present a complete side or configuration
-  assign record_valid = (state == STRIP0) | (state == STRIP1);
-  assign side_valid = (state == STRIP1) & head_valid & head_strip;
-  assign side_strip = {head_data[111:0], first_beat};
+  assign record_valid = (state == STRIP0) | (state == STRIP1) | (state == FULL);
+  assign side_valid = (state == FULL) | ((state == STRIP1) & head_valid & head_strip);
+  assign side_strip = (state == FULL) ? {last_beat, first_beat} : {head_data[111:0], first_beat};
   assign config_valid = (state == CONFIG1) & head_valid & head_config1;
   assign config_data = {head_data, first_beat};
 
