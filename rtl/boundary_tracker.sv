@@ -509,7 +509,11 @@ module boundary_tracker
   logic [4:0][7:0] held_address;
 
   // Crossing input reservations, bit k for the E0 register k cycles ahead
+  // A region's right crossing pass may give its slot to an issued pass and go one cycle later when that slot
+  // is free. Only passes that send no beat of their own may take it, since a region's quadrants leave together.
   logic [7:0] reserved;
+  logic [7:0] flexible;
+  logic slot_yield;
   logic [4:0] credits;
 
   // Classify the complete sides
@@ -558,7 +562,8 @@ module boundary_tracker
       want_write[q] = ready[q] & (p.action == ACTION_SIDE) & ~p.second & ~hit_held[q] & p.first_ok
                       & ~(needs_slot[q] & ~allocate_ok[p.entry]) & ~want_pair[q] & ~(p.side & want_pair[p.partner]);
       want_engine[q] = ready[q] & (p.action == ACTION_SIDE) & (hit_held[q] | p.second) | want_pair[q];
-      can_engine[q] = want_engine[q] & ~reserved[2] & ~(p.lower & (reserved[6] | reserved[7]))
+      can_engine[q] = want_engine[q] & (~reserved[2] | (slot_yield & (p.lower | (p.credits == 3'd0))))
+                      & ~(p.lower & (reserved[6] | reserved[7]))
                       & ((p.credits == 3'd4) ? credit_ok4 : ((p.credits == 3'd2) ? credit_ok2 : 1'b1));
       if (ready[q] & (p.action == ACTION_SIDE) & p.second & ~hit_held[q]) begin
         read_request = read_request | port_group[q];
@@ -809,22 +814,38 @@ module boundary_tracker
 
   // Reservations and credits
   logic [7:0] reserve_new;
+  logic [7:0] flexible_new;
+  logic [7:0] reserve_moved;
+  logic slip;
   logic [2:0] credit_use;
 
   always_comb begin
     reserve_new = 8'd0;
+    flexible_new = 8'd0;
     credit_use = 3'd0;
     if (engine_grant) begin
       credit_use = winner.credits;
       if (winner.lower) begin
         reserve_new[6] = 1'b1;
         reserve_new[7] = 1'b1;
+        flexible_new[7] = 1'b1;
       end
     end
     if (go_grant) begin
       credit_use = 3'd4;
       reserve_new[2] = 1'b1;
       reserve_new[3] = 1'b1;
+    end
+  end
+
+  // Move a right crossing pass one slot later when an issued pass takes its slot
+  assign slip = engine_grant & flexible[2];
+
+  always_comb begin
+    reserve_moved = reserved;
+    if (slip) begin
+      reserve_moved[2] = 1'b0;
+      reserve_moved[3] = 1'b1;
     end
   end
 
@@ -844,11 +865,15 @@ module boundary_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= 8'd0;
+      flexible <= 8'd0;
+      slot_yield <= 1'b0;
       credits <= CREDITS_FULL;
       credit_ok2 <= 1'b1;
       credit_ok4 <= 1'b1;
     end else begin
-      reserved <= (reserved | reserve_new) >> 1;
+      reserved <= (reserve_moved | reserve_new) >> 1;
+      flexible <= ((flexible & ~{5'd0, slip, 2'd0}) | flexible_new) >> 1;
+      slot_yield <= flexible[3] & ~reserved[4];
       case (credit_use)
         3'd4: begin
           credits <= credits_after[2];
@@ -1193,6 +1218,12 @@ module boundary_tracker
     if (~rst) begin
       assert (~(e0.valid & reserved[0]))
         else $error("engine input register valid in a cycle reserved for a crossing pass");
+      assert (slot_yield == (flexible[2] & ~reserved[3]))
+        else $error("slot yield flag disagrees with the reservations");
+      assert (~(slip & ~winner.lower & (winner.credits != 3'd0)))
+        else $error("a pass with write-back beats took a right crossing pass's slot");
+      assert ((flexible & ~reserved) == 8'd0)
+        else $error("flexible crossing pass without a reservation");
       assert ({2'b0, credit_use} <= credits)
         else $error("write-back credits overdrawn");
       assert (credits - {2'b0, credit_use} + {3'b0, credit_return} <= CREDITS_FULL)

@@ -19,6 +19,7 @@ module crossing_control
   input  logic        tile_go_valid,
   input  logic        tile_go_buffer,
   input  tag_t        tile_go_tag,
+  input  logic        e0_valid,
   output engine_in_t  xing_in
 );
 
@@ -404,11 +405,16 @@ module crossing_control
     crossing <= crossing_next;
   end
 
+  // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register
+  logic crossing_wait;
+
+  assign crossing_wait = crossing_valid & e0_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       crossing_valid <= 1'b0;
     end else begin
-      crossing_valid <= crossing_enable;
+      crossing_valid <= crossing_enable | crossing_wait;
     end
   end
 
@@ -418,7 +424,18 @@ module crossing_control
       xing_in = left_pass;
     end else begin
       xing_in = crossing;
-      xing_in.valid = crossing_valid;
+      xing_in.valid = crossing_valid & ~e0_valid;
+    end
+  end
+
+  // Count the cycles a crossing pass has waited
+  logic waited;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waited <= 1'b0;
+    end else begin
+      waited <= crossing_wait;
     end
   end
 
@@ -429,6 +446,12 @@ module crossing_control
         else $error("two crossing passes compete for the crossing register");
       assert (!(left_pass.valid && crossing_valid))
         else $error("a completing region meets a pending crossing pass");
+      assert (!(crossing_wait && crossing_enable))
+        else $error("a waiting crossing pass would be overwritten");
+      assert (!(crossing_wait && (!crossing.tag.xing_right || go_pending)))
+        else $error("a crossing pass other than a region's right pass waits");
+      assert (!(crossing_wait && waited))
+        else $error("a crossing pass waits a second cycle");
       assert (!((upper_write || tile_store) && (result.tag.done0.valid || result.tag.done1.valid)))
         else $error("done tags on a stored vertical result would be lost");
     end

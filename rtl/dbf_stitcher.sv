@@ -228,6 +228,7 @@ module dbf_stitcher
     .port_open(port_open),
     .scan_en(scan_en),
     .result(result),
+    .e0_valid(e0.valid),
     .xing_in(xing),
     .tile_load_valid(tile_load_valid),
     .tile_load_buffer(tile_load_buffer),

@@ -10,6 +10,7 @@ module writeback_path
 
   // Engine
   input  engine_out_t result,
+  input  logic        e0_valid,
   output engine_in_t  xing_in,
 
   // Tile crossings
@@ -54,6 +55,7 @@ module writeback_path
     .tile_go_valid(tile_go_valid),
     .tile_go_buffer(tile_go_buffer),
     .tile_go_tag(tile_go_tag),
+    .e0_valid(e0_valid),
     .xing_in(xing_in)
   );
 
