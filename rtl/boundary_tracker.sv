@@ -256,6 +256,20 @@ module boundary_tracker
 
   match_t [3:0] match_next;
   match_t [3:0] match;
+  logic [3:0] match_fresh;
+
+  // Look up the port's head beat while a vertical side waits with a SIDE plan made from the record in its
+  // assembler. That side's match no longer changes, so it is kept, and the next record's match is ready in
+  // the cycle the side is taken.
+  logic [3:0] loaded;
+  logic [3:0] look_ahead;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      look_ahead[q] = record_valid[q] & plan[q].valid & (plan[q].action == ACTION_SIDE) & ~plan[q].dir
+                      & ~loaded[q];
+    end
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_match
     /* verilator lint_off UNUSEDSIGNAL */
@@ -265,7 +279,7 @@ module boundary_tracker
     logic [9:0] position;
     match_t m;
 
-    assign record = lookup_record[q];
+    assign record = (record_valid[q] & ~look_ahead[q]) ? side_record[q] : lookup_record[q];
     assign index = record.dir ? record.pos_x : record.pos_y;
     assign position = record.dir ? record.pos_y : record.pos_x;
 
@@ -323,17 +337,25 @@ module boundary_tracker
     end
   end
 
-  logic [3:0] match_fresh;
-
+  // Keep a waiting side's match while looking ahead
   always_ff @(posedge clk) begin
-    match <= match_next;
+    for (int q = 0; q < 4; q++) begin
+      if (~look_ahead[q] | lookup_fresh[q]) begin
+        match[q] <= match_next[q];
+      end
+    end
   end
 
+  // A match is fresh when it describes the record in the assembler in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       match_fresh <= 4'b0000;
+      loaded <= 4'b0000;
     end else begin
-      match_fresh <= lookup_fresh;
+      for (int q = 0; q < 4; q++) begin
+        match_fresh[q] <= look_ahead[q] | (record_valid[q] ? ~lookup_fresh[q] : lookup_fresh[q]);
+      end
+      loaded <= lookup_fresh;
     end
   end
 
@@ -488,7 +510,11 @@ module boundary_tracker
   logic [4:0][7:0] held_address;
 
   // Crossing input reservations, bit k for the E0 register k cycles ahead
+  // A region's right crossing pass may give its slot to an issued pass and go one cycle later when that slot
+  // is free. Only passes that send no beat of their own may take it, since a region's quadrants leave together.
   logic [7:0] reserved;
+  logic [7:0] flexible;
+  logic slot_yield;
   logic [4:0] credits;
 
   // Classify the complete sides
@@ -537,7 +563,8 @@ module boundary_tracker
       want_write[q] = ready[q] & (p.action == ACTION_SIDE) & ~p.second & ~hit_held[q] & p.first_ok
                       & ~(needs_slot[q] & ~allocate_ok[p.entry]) & ~want_pair[q] & ~(p.side & want_pair[p.partner]);
       want_engine[q] = ready[q] & (p.action == ACTION_SIDE) & (hit_held[q] | p.second) | want_pair[q];
-      can_engine[q] = want_engine[q] & ~reserved[2] & ~(p.lower & (reserved[6] | reserved[7]))
+      can_engine[q] = want_engine[q] & (~reserved[2] | (slot_yield & (p.lower | (p.credits == 3'd0))))
+                      & ~(p.lower & (reserved[6] | reserved[7]))
                       & ((p.credits == 3'd4) ? credit_ok4 : ((p.credits == 3'd2) ? credit_ok2 : 1'b1));
       if (ready[q] & (p.action == ACTION_SIDE) & p.second & ~hit_held[q]) begin
         read_request = read_request | port_group[q];
@@ -790,22 +817,38 @@ module boundary_tracker
 
   // Reservations and credits
   logic [7:0] reserve_new;
+  logic [7:0] flexible_new;
+  logic [7:0] reserve_moved;
+  logic slip;
   logic [2:0] credit_use;
 
   always_comb begin
     reserve_new = 8'd0;
+    flexible_new = 8'd0;
     credit_use = 3'd0;
     if (engine_grant) begin
       credit_use = winner.credits;
       if (winner.lower) begin
         reserve_new[6] = 1'b1;
         reserve_new[7] = 1'b1;
+        flexible_new[7] = 1'b1;
       end
     end
     if (go_grant) begin
       credit_use = 3'd4;
       reserve_new[2] = 1'b1;
       reserve_new[3] = 1'b1;
+    end
+  end
+
+  // Move a right crossing pass one slot later when an issued pass takes its slot
+  assign slip = engine_grant & flexible[2];
+
+  always_comb begin
+    reserve_moved = reserved;
+    if (slip) begin
+      reserve_moved[2] = 1'b0;
+      reserve_moved[3] = 1'b1;
     end
   end
 
@@ -825,11 +868,15 @@ module boundary_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= 8'd0;
+      flexible <= 8'd0;
+      slot_yield <= 1'b0;
       credits <= CREDITS_FULL;
       credit_ok2 <= 1'b1;
       credit_ok4 <= 1'b1;
     end else begin
-      reserved <= (reserved | reserve_new) >> 1;
+      reserved <= (reserve_moved | reserve_new) >> 1;
+      flexible <= ((flexible & ~{5'd0, slip, 2'd0}) | flexible_new) >> 1;
+      slot_yield <= flexible[3] & ~reserved[4];
       case (credit_use)
         3'd4: begin
           credits <= credits_after[2];
@@ -1183,6 +1230,12 @@ module boundary_tracker
     if (~rst) begin
       assert (~(e0.valid & reserved[0]))
         else $error("engine input register valid in a cycle reserved for a crossing pass");
+      assert (slot_yield == (flexible[2] & ~reserved[3]))
+        else $error("slot yield flag disagrees with the reservations");
+      assert (~(slip & ~winner.lower & (winner.credits != 3'd0)))
+        else $error("a pass with write-back beats took a right crossing pass's slot");
+      assert ((flexible & ~reserved) == 8'd0)
+        else $error("flexible crossing pass without a reservation");
       assert ({2'b0, credit_use} <= credits)
         else $error("write-back credits overdrawn");
       assert (credits - {2'b0, credit_use} + {3'b0, credit_return} <= CREDITS_FULL)
