@@ -140,7 +140,7 @@ module config_table
   logic [1:0] match_valid;
   logic match_entry;
   logic free_entry;
-  logic free_any;
+  logic table_room;
   logic in_sequence;
   logic stale;
   logic sequence_valid;
@@ -193,7 +193,11 @@ module config_table
       match_valid[e] = (pictures[e].state != PICTURE_FREE) & (pictures[e].pic == take_pic);
     end
     match_entry = match_valid[1];
-    free_any = (pictures[0].state == PICTURE_FREE) | (pictures[1].state == PICTURE_FREE);
+
+    // Admit a picture only beside the latest one taken, so that the two entries hold consecutive numbers. A
+    // one-region picture retires at once and can leave the current picture alone in the table behind it.
+    table_room = ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE))
+                 | ((pictures[~current].state == PICTURE_FREE) & (pictures[current].pic == latest_pic));
     in_sequence = ~sequence_valid | (take_pic == latest_pic + 4'd1);
     stale = sequence_valid & ~later(take_pic, latest_pic);
     if ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE)) begin
@@ -308,7 +312,7 @@ module config_table
         stale_copy = 1'b1;
         error_push = 1'b1;
         error_new = '{code: ERROR_ABANDONED, pic: take_pic, port: take_port};
-      end else if (free_any & in_sequence) begin
+      end else if (table_room & in_sequence) begin
         config_take[take_port] = 1'b1;
         allocate = 1'b1;
       end
