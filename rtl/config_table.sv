@@ -145,6 +145,7 @@ module config_table
   logic stale;
   logic sequence_valid;
   logic [3:0] latest_pic;
+  logic [3:0] latest_copy;
   logic [1:0] abandon;
   logic [1:0][1:0] abandon_port;
 
@@ -229,7 +230,7 @@ module config_table
       abandon_port[e] = 2'd0;
       for (int q = 3; q >= 0; q--) begin
         if ((pictures[e].state == PICTURE_WAIT) & pictures[e].owners[q] & ~arrived[e][q]
-            & ((last_valid[q] & later(last_pic[q], pictures[e].pic)) | offer_later[e][q])) begin
+            & ((latest_copy[q] & later(latest_pic, pictures[e].pic)) | offer_later[e][q])) begin
           abandon[e] = 1'b1;
           abandon_port[e] = 2'(q);
         end
@@ -334,6 +335,22 @@ module config_table
     end else if (allocate) begin
       sequence_valid <= 1'b1;
       latest_pic <= take_pic;
+    end
+  end
+
+  // Note ports whose last copy is of the latest picture taken. The table holds only that picture and the one
+  // before it, so this is the one last copy that can be later than a picture in the table. A 4-bit compare
+  // of an older copy's number would alias once the numbers have moved on by eight or more.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latest_copy <= 4'b0000;
+    end else begin
+      if (allocate) begin
+        latest_copy <= 4'b0000;
+      end
+      if (config_take != 4'b0000) begin
+        latest_copy[take_port] <= allocate | (take_pic == latest_pic);
+      end
     end
   end
 
