@@ -119,8 +119,8 @@ module boundary_tracker
   );
 
   // Span and crossing state of both pictures
-  logic [1:0][MAX_SPANS-1:0][9:0] pointer_p;
-  logic [1:0][MAX_SPANS-1:0][9:0] pointer_q;
+  logic [1:0][MAX_SPANS-1:0][10:0] pointer_p;
+  logic [1:0][MAX_SPANS-1:0][10:0] pointer_q;
   logic [1:0][MAX_SPANS-1:0] slot_valid;
   logic [1:0][MAX_SPANS-1:0][1:0] slot;
   logic [1:0][MAX_SPANS-1:0][1:0] span_acked;
@@ -228,13 +228,13 @@ module boundary_tracker
   // Limits of the vertical windows and the columns, used by every port
   logic [1:0][MAX_SPANS-1:0][10:0] window_p;
   logic [1:0][MAX_SPANS-1:0][10:0] window_q;
-  logic [1:0][MAX_SPANS-1:0][9:0] frontier;
+  logic [1:0][MAX_SPANS-1:0][10:0] frontier;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       for (int k = 0; k < MAX_SPANS; k++) begin
-        window_p[e][k] = {1'b0, pointer_p[e][k]} + 11'd64;
-        window_q[e][k] = {1'b0, pointer_q[e][k]} + 11'd64;
+        window_p[e][k] = pointer_p[e][k] + 11'd64;
+        window_q[e][k] = pointer_q[e][k] + 11'd64;
         frontier[e][k] = (pointer_p[e][k] < pointer_q[e][k]) ? pointer_p[e][k] : pointer_q[e][k];
       end
     end
@@ -276,7 +276,7 @@ module boundary_tracker
         for (int k = 0; k < MAX_SPANS; k++) begin
           m.span_hit[e][k] = m.hit[e] & pictures[e].spans[k].valid & (pictures[e].spans[k].dir == record.dir)
                              & (pictures[e].spans[k].pos == position)
-                             & (index >= pictures[e].spans[k].start) & (index < pictures[e].spans[k].stop)
+                             & (index >= pictures[e].spans[k].start) & ({1'b0, index} < pictures[e].spans[k].stop)
                              & ((record.side ? pictures[e].spans[k].q_port : pictures[e].spans[k].p_port) == 2'(q));
         end
       end
@@ -290,14 +290,14 @@ module boundary_tracker
         end
       end
       m.head = index == m.span_value.start;
-      m.last = (index + 10'd1) == m.span_value.stop;
+      m.last = ({1'b0, index} + 11'd1) == m.span_value.stop;
       // Passes whose write-back closes a span: the last horizontal segment outside a crossing, and the last
       // interior region of a vertical span. A bottom-edge region leaves without crossing passes and can
       // overtake the region above it, so a span ending at the picture's bottom waits for both.
       if (m.span_value.dir) begin
-        m.last_normal = (m.span_value.tail_cross ? index + 10'd2 : index + 10'd1) == m.span_value.stop;
+        m.last_normal = ({1'b0, index} + (m.span_value.tail_cross ? 11'd2 : 11'd1)) == m.span_value.stop;
       end else begin
-        m.last_normal = (((index + 10'd2) == m.span_value.stop) & ~(m.head & ~m.span_value.head_edge))
+        m.last_normal = ((({1'b0, index} + 11'd2) == m.span_value.stop) & ~(m.head & ~m.span_value.head_edge))
                         | (m.last & m.span_value.tail_edge);
       end
 
@@ -313,7 +313,7 @@ module boundary_tracker
             earlier = e == 32'(current);
           end
           if (active[e] & pictures[e].spans[k].valid & pictures[e].spans[k].dir & earlier
-              & (index < pictures[e].spans[k].stop) & (index >= frontier[e][k])) begin
+              & ({1'b0, index} < pictures[e].spans[k].stop) & ({1'b0, index} >= frontier[e][k])) begin
             m.column_free = 1'b0;
           end
         end
@@ -344,8 +344,8 @@ module boundary_tracker
     /* verilator lint_on UNUSEDSIGNAL */
     logic entry;
     logic [9:0] index;
-    logic [9:0] own_pointer;
-    logic [9:0] other_pointer;
+    logic [10:0] own_pointer;
+    logic [10:0] other_pointer;
     logic [10:0] window;
     logic own_slot_valid;
     logic [1:0] own_slot;
@@ -366,8 +366,8 @@ module boundary_tracker
 
     // Take the span's pointers and slot
     always_comb begin
-      own_pointer = 10'd0;
-      other_pointer = 10'd0;
+      own_pointer = 11'd0;
+      other_pointer = 11'd0;
       window = 11'd0;
       own_slot_valid = 1'b0;
       own_slot = 2'd0;
@@ -420,12 +420,12 @@ module boundary_tracker
       p.partner = record.side ? span_value.p_port : span_value.q_port;
       p.index = index;
       p.head = m.head;
-      p.second = other_pointer > index;
+      p.second = other_pointer > {1'b0, index};
       p.point = point;
       p.needs_slot = ~record.dir & ~own_slot_valid;
       if (discard_valid[q] & (discard_pic[q] == record.pic)) begin
         p.action = ACTION_DROP;
-      end else if ((m.hit == 2'b00) | (active[entry] & ((m.span_hit == '0) | (own_pointer != index)))) begin
+      end else if ((m.hit == 2'b00) | (active[entry] & ((m.span_hit == '0) | (own_pointer != {1'b0, index})))) begin
         p.action = ACTION_STRAY;
       end else if (~active[entry]) begin
         p.action = ACTION_HOLD;
@@ -897,8 +897,8 @@ module boundary_tracker
     for (int e = 0; e < 2; e++) begin
       if (~active[e]) begin
         for (int k = 0; k < MAX_SPANS; k++) begin
-          pointer_p[e][k] <= pictures[e].spans[k].start;
-          pointer_q[e][k] <= pictures[e].spans[k].start;
+          pointer_p[e][k] <= {1'b0, pictures[e].spans[k].start};
+          pointer_q[e][k] <= {1'b0, pictures[e].spans[k].start};
           slot_valid[e][k] <= 1'b0;
         end
         for (int c = 0; c < MAX_POINTS; c++) begin
@@ -923,9 +923,9 @@ module boundary_tracker
       p = plan[q];
       if (side_take[q] & ((p.action == ACTION_SIDE) | (p.action == ACTION_TILE))) begin
         if (p.side) begin
-          pointer_q[p.entry][p.span] <= p.index + 10'd1;
+          pointer_q[p.entry][p.span] <= {1'b0, p.index} + 11'd1;
         end else begin
-          pointer_p[p.entry][p.span] <= p.index + 10'd1;
+          pointer_p[p.entry][p.span] <= {1'b0, p.index} + 11'd1;
         end
       end
       if (write_grant[q] & needs_slot[q]) begin
@@ -993,7 +993,7 @@ module boundary_tracker
         logic tail_point_needed;
         sp = pictures[e].spans[k];
         head_point_needed = sp.dir ? sp.head_cross : ~sp.head_edge;
-        units = (~sp.dir & sp.tail_edge & ~((sp.start + 10'd2 == sp.stop) & ~sp.head_edge)) ? 2'd2 : 2'd1;
+        units = (~sp.dir & sp.tail_edge & ~(({1'b0, sp.start} + 11'd2 == sp.stop) & ~sp.head_edge)) ? 2'd2 : 2'd1;
         tail_point_needed = sp.dir ? sp.tail_cross : ~sp.tail_edge;
         span_done[e][k] = active[e] & sp.valid & ~span_reported[e][k] & (span_acked[e][k] == units)
                           & (~head_point_needed | point_acked[e][sp.head_point])

@@ -109,7 +109,7 @@ module config_table
     logic bad;
     logic [3:0] seen;
     r = {c.region3, c.region2, c.region1, c.region0};
-    bad = (c.width == 10'd0) | (c.height == 10'd0) | c.width[9] | c.height[9];
+    bad = (c.width == 10'd0) | (c.height == 10'd0) | (c.width > 10'd512) | c.height[9];
     bad = bad | ~(r[0].valid | r[1].valid | r[2].valid | r[3].valid);
     seen = '0;
     for (int i = 0; i < 4; i++) begin
@@ -534,10 +534,10 @@ module config_table
     end
     if (span_value.dir) begin
       span_value.start = {low_x[8:0], 1'b0};
-      span_value.stop = {high_x[8:0], 1'b0};
+      span_value.stop = {high_x, 1'b0};
     end else begin
       span_value.start = {low_y[8:0], 1'b0};
-      span_value.stop = {high_y[8:0], 1'b0};
+      span_value.stop = {high_y, 1'b0};
       span_value.head_edge = low_y == 10'd0;
       span_value.tail_edge = high_y == height;
     end
@@ -618,7 +618,7 @@ module config_table
                      & (end_span < 3'(MAX_SPANS)) & end_value.valid & ~end_value.dir
                      & ~(end_tail ? end_value.tail_edge : end_value.head_edge);
   assign point_x = end_value.pos;
-  assign point_y = end_tail ? end_value.stop : end_value.start;
+  assign point_y = end_tail ? end_value.stop[9:0] : end_value.start;
 
   always_comb begin
     left_found = 1'b0;
@@ -627,7 +627,7 @@ module config_table
     right_span = 3'd0;
     for (int k = 0; k < MAX_SPANS; k++) begin
       if (build_spans[k].valid & build_spans[k].dir & (build_spans[k].pos == point_y)) begin
-        if (build_spans[k].stop == point_x) begin
+        if (build_spans[k].stop == {1'b0, point_x}) begin
           left_found = 1'b1;
           left_span = 3'(k);
         end

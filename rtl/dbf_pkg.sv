@@ -195,13 +195,14 @@ package dbf_pkg;
     done_tag_t done1;
   } wb_entry_t;
 
-  // Boundary span of a picture, positions in units of 4 luma samples (boundary tracker)
+  // Boundary span of a picture, positions in units of 4 luma samples (boundary tracker). The end takes 11 bits,
+  // because a horizontal span can end at column 4,096.
   typedef struct packed {
     logic valid;
     logic dir;
     logic [9:0] pos;
     logic [9:0] start;
-    logic [9:0] stop;
+    logic [10:0] stop;
     logic [1:0] p_port;
     logic [1:0] q_port;
     logic head_edge;

@@ -152,7 +152,7 @@ module packer
   logic [1:0] merge_count;
   logic [1:0] merge_age;
   logic [9:0] merge_x;
-  logic [9:0] merge_next_x;
+  logic [10:0] merge_next_x;
   logic [9:0] merge_y;
   logic [3:0] merge_pic;
   logic [SLOT_BITS-1:0] merge_slot [3];
@@ -167,7 +167,9 @@ module packer
   logic open_new;
 
   assign new_slot = chroma_slot(result.p_strip, result.q_strip);
-  assign next_segment = merge_pic == result.tag.pic && merge_y == result.tag.y && merge_next_x == result.tag.x;
+  // Count the next column in 11 bits, so that column 0 of another span on the row never follows column 4,092
+  assign next_segment = merge_pic == result.tag.pic && merge_y == result.tag.y
+                        && merge_next_x == {1'b0, result.tag.x};
   assign merge = horizontal && merge_valid && next_segment;
 
   // Flush when full, on a segment of another span, or three cycles after the first slot (seen on the port a cycle later)
@@ -234,13 +236,13 @@ module packer
   always_ff @(posedge clk) begin
     if (open_new) begin
       merge_x <= result.tag.x;
-      merge_next_x <= result.tag.x + 10'd1;
+      merge_next_x <= {1'b0, result.tag.x} + 11'd1;
       merge_y <= result.tag.y;
       merge_pic <= result.tag.pic;
       merge_done0 <= result.tag.done0;
       merge_done1 <= result.tag.done1;
     end else if (merge) begin
-      merge_next_x <= merge_next_x + 10'd1;
+      merge_next_x <= merge_next_x + 11'd1;
       merge_done0 <= merged_beat.done0;
       merge_done1 <= merged_beat.done1;
     end
