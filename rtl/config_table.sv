@@ -109,7 +109,7 @@ module config_table
     logic bad;
     logic [3:0] seen;
     r = {c.region3, c.region2, c.region1, c.region0};
-    bad = (c.width == 10'd0) | (c.height == 10'd0) | c.width[9] | c.height[9];
+    bad = (c.width == 10'd0) | (c.height == 10'd0) | (c.width > 10'd512) | c.height[9];
     bad = bad | ~(r[0].valid | r[1].valid | r[2].valid | r[3].valid);
     seen = '0;
     for (int i = 0; i < 4; i++) begin
@@ -140,11 +140,12 @@ module config_table
   logic [1:0] match_valid;
   logic match_entry;
   logic free_entry;
-  logic free_any;
+  logic table_room;
   logic in_sequence;
   logic stale;
   logic sequence_valid;
   logic [3:0] latest_pic;
+  logic [3:0] latest_copy;
   logic [1:0] abandon;
   logic [1:0][1:0] abandon_port;
 
@@ -193,7 +194,11 @@ module config_table
       match_valid[e] = (pictures[e].state != PICTURE_FREE) & (pictures[e].pic == take_pic);
     end
     match_entry = match_valid[1];
-    free_any = (pictures[0].state == PICTURE_FREE) | (pictures[1].state == PICTURE_FREE);
+
+    // Admit a picture only beside the latest one taken, so that the two entries hold consecutive numbers. A
+    // one-region picture retires at once and can leave the current picture alone in the table behind it.
+    table_room = ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE))
+                 | ((pictures[~current].state == PICTURE_FREE) & (pictures[current].pic == latest_pic));
     in_sequence = ~sequence_valid | (take_pic == latest_pic + 4'd1);
     stale = sequence_valid & ~later(take_pic, latest_pic);
     if ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE)) begin
@@ -225,7 +230,7 @@ module config_table
       abandon_port[e] = 2'd0;
       for (int q = 3; q >= 0; q--) begin
         if ((pictures[e].state == PICTURE_WAIT) & pictures[e].owners[q] & ~arrived[e][q]
-            & ((last_valid[q] & later(last_pic[q], pictures[e].pic)) | offer_later[e][q])) begin
+            & ((latest_copy[q] & later(latest_pic, pictures[e].pic)) | offer_later[e][q])) begin
           abandon[e] = 1'b1;
           abandon_port[e] = 2'(q);
         end
@@ -308,7 +313,7 @@ module config_table
         stale_copy = 1'b1;
         error_push = 1'b1;
         error_new = '{code: ERROR_ABANDONED, pic: take_pic, port: take_port};
-      end else if (free_any & in_sequence) begin
+      end else if (table_room & in_sequence) begin
         config_take[take_port] = 1'b1;
         allocate = 1'b1;
       end
@@ -330,6 +335,22 @@ module config_table
     end else if (allocate) begin
       sequence_valid <= 1'b1;
       latest_pic <= take_pic;
+    end
+  end
+
+  // Note ports whose last copy is of the latest picture taken. The table holds only that picture and the one
+  // before it, so this is the one last copy that can be later than a picture in the table. A 4-bit compare
+  // of an older copy's number would alias once the numbers have moved on by eight or more.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latest_copy <= 4'b0000;
+    end else begin
+      if (allocate) begin
+        latest_copy <= 4'b0000;
+      end
+      if (config_take != 4'b0000) begin
+        latest_copy[take_port] <= allocate | (take_pic == latest_pic);
+      end
     end
   end
 
@@ -513,10 +534,10 @@ module config_table
     end
     if (span_value.dir) begin
       span_value.start = {low_x[8:0], 1'b0};
-      span_value.stop = {high_x[8:0], 1'b0};
+      span_value.stop = {high_x, 1'b0};
     end else begin
       span_value.start = {low_y[8:0], 1'b0};
-      span_value.stop = {high_y[8:0], 1'b0};
+      span_value.stop = {high_y, 1'b0};
       span_value.head_edge = low_y == 10'd0;
       span_value.tail_edge = high_y == height;
     end
@@ -597,7 +618,7 @@ module config_table
                      & (end_span < 3'(MAX_SPANS)) & end_value.valid & ~end_value.dir
                      & ~(end_tail ? end_value.tail_edge : end_value.head_edge);
   assign point_x = end_value.pos;
-  assign point_y = end_tail ? end_value.stop : end_value.start;
+  assign point_y = end_tail ? end_value.stop[9:0] : end_value.start;
 
   always_comb begin
     left_found = 1'b0;
@@ -606,7 +627,7 @@ module config_table
     right_span = 3'd0;
     for (int k = 0; k < MAX_SPANS; k++) begin
       if (build_spans[k].valid & build_spans[k].dir & (build_spans[k].pos == point_y)) begin
-        if (build_spans[k].stop == point_x) begin
+        if (build_spans[k].stop == {1'b0, point_x}) begin
           left_found = 1'b1;
           left_span = 3'(k);
         end
