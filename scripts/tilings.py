@@ -21,7 +21,7 @@ MAX_REGIONS = 4
 SURVIVORS = [
     ('x0_nonzero_inverted_slot1', r"119s/(r\[i\]\.x0 != 10'd0)/"
                                   r"((i == 1) ? (r[i].x0 == 10'd0) : (r[i].x0 != 10'd0))/"),
-    ('point1_x_compare_inverted', r"622s/(pictures\[build_entry\]\.points\[c\]\.x == point_x)/"
+    ('point1_x_compare_inverted', r"643s/(pictures\[build_entry\]\.points\[c\]\.x == point_x)/"
                                   r"((c == 1) ? (pictures[build_entry].points[c].x != point_x)"
                                   r" : (pictures[build_entry].points[c].x == point_x))/"),
     ('x0_rule_off', r"119s/((r\[i\]\.x0 != 10'd0) & r\[i\]\.x0\[0\])/1'b0/"),
@@ -29,11 +29,11 @@ SURVIVORS = [
     ('x0_rule_off_slot2', r"119s/((r\[i\]\.x0 != 10'd0)/((i != 2) \& (r[i].x0 != 10'd0)/"),
     ('x0_rule_off_slot3', r"119s/((r\[i\]\.x0 != 10'd0)/((i != 3) \& (r[i].x0 != 10'd0)/"),
     ('x0_rule_zero_bit0', r"119s/r\[i\]\.x0 != 10'd0/r[i].x0 != 10'd1/"),
-    ('point1_match_off', r"622s/if (pictures/if ((c != 1) \& pictures/"),
-    ('point1_valid_stuck', r"622s/pictures\[build_entry\]\.points\[c\]\.valid/"
+    ('point1_match_off', r"643s/if (pictures/if ((c != 1) \& pictures/"),
+    ('point1_valid_stuck', r"643s/pictures\[build_entry\]\.points\[c\]\.valid/"
                            r"(pictures[build_entry].points[c].valid | (c == 1))/"),
-    ('point1_found_off', r"624s/point_found = 1'b1;/point_found = (c != 1);/"),
-    ('point1_index_zero', r"625s/point_index = 1'(c);/point_index = (c == 1) ? 1'b0 : 1'(c);/"),
+    ('point1_found_off', r"645s/point_found = 1'b1;/point_found = (c != 1);/"),
+    ('point1_index_zero', r"646s/point_index = 1'(c);/point_index = (c == 1) ? 1'b0 : 1'(c);/"),
 ]
 
 
