@@ -810,6 +810,7 @@ package stitch_model;
   localparam int COPY_WAITS = 0;
   localparam int COPY_TAKEN = 1;
   localparam int COPY_STALE = 2;
+  localparam int COPY_DISCARDED = 3;
 
   // Pictures are numbered modulo 16, and a later picture is 1 to 7 ahead
   function automatic bit picture_later(int pic, int than);
@@ -817,17 +818,24 @@ package stitch_model;
     return ahead >= 1 && ahead <= 7;
   endfunction
 
-  // Order in which the configuration table takes the copies of the cores. The table holds two pictures, and
-  // the first copy after a reset is taken whatever its number.
+  // Order in which the configuration table takes the copies of the cores. The table holds the current picture
+  // and the next, and the first copy after a reset is taken whatever its number. The next picture keeps its
+  // entry when it is done first (a picture of one region), so that nothing beyond it is taken until the current
+  // picture is done. A refused or dropped picture leaves the table at once.
   class picture_order;
     bit started;
     int latest;
     int entries [$];
+    bit entry_done [$];
     int taken [$];
     int waiting_port [$];
     int waiting_pic [$];
     int stale_port [$];
     int stale_pic [$];
+    int discarded_port [$];
+    int discarded_pic [$];
+    int last_refused;
+    int last_refused_code;
     int held_copies;
 
     function new();
@@ -838,7 +846,10 @@ package stitch_model;
     function void clear();
       started = 0;
       latest = 0;
+      last_refused = -1;
+      last_refused_code = 0;
       entries.delete();
+      entry_done.delete();
       waiting_port.delete();
       waiting_pic.delete();
     endfunction
@@ -850,15 +861,16 @@ package stitch_model;
       return 0;
     endfunction
 
-    // Take a copy now, drop it as stale, or let it wait
+    // Take a copy now, drop it as stale, discard it with its refused picture, or let it wait
     function int offer(int pic);
       if (in_table(pic))
         return COPY_TAKEN;
       if (started && !picture_later(pic, latest))
-        return COPY_STALE;
+        return (pic == last_refused) ? COPY_DISCARDED : COPY_STALE;
       if (entries.size() == 2 || (started && pic != (latest + 1) % 16))
         return COPY_WAITS;
       entries.push_back(pic);
+      entry_done.push_back(0);
       taken.push_back(pic);
       started = 1;
       latest = pic;
@@ -888,6 +900,10 @@ package stitch_model;
             stale_port.push_back(waiting_port[i]);
             stale_pic.push_back(waiting_pic[i]);
           end
+          if (outcome == COPY_DISCARDED) begin
+            discarded_port.push_back(waiting_port[i]);
+            discarded_pic.push_back(waiting_pic[i]);
+          end
           waiting_port.delete(i);
           waiting_pic.delete(i);
           changed = 1;
@@ -896,18 +912,70 @@ package stitch_model;
       end while (changed);
     endfunction
 
-    // Free the entry of a picture that is done or dropped
+    // Free the entries from the front that are done
+    function void release_done();
+      while (entries.size() > 0 && entry_done[0]) begin
+        void'(entries.pop_front());
+        void'(entry_done.pop_front());
+      end
+      settle();
+    endfunction
+
+    // Mark a picture done; its entry is freed once every picture taken before it is done
     function void retire(int pic);
+      foreach (entries[i])
+        if (entries[i] == pic)
+          entry_done[i] = 1;
+      release_done();
+    endfunction
+
+    // Remove a refused or dropped picture, whose late copies are then discarded with it
+    function void drop(int pic, int code);
       foreach (entries[i])
         if (entries[i] == pic) begin
           entries.delete(i);
+          entry_done.delete(i);
           break;
         end
-      settle();
+      last_refused = pic;
+      last_refused_code = code;
+      release_done();
     endfunction
 
     function int oldest();
       return (entries.size() > 0) ? entries[0] : -1;
+    endfunction
+
+    // Take up a picture that the stitcher has finished out of order, so that one fault is reported once
+    function void follow(int pic);
+      for (int i = waiting_pic.size() - 1; i >= 0; i--)
+        if (waiting_pic[i] == pic) begin
+          waiting_pic.delete(i);
+          waiting_port.delete(i);
+        end
+      if (!started || picture_later(pic, latest)) begin
+        started = 1;
+        latest = pic;
+      end
+      taken.push_back(pic);
+      settle();
+    endfunction
+
+    function string describe();
+      string text = "table:";
+      foreach (entries[i]) begin
+        text = {text, $sformatf(" %0d", entries[i])};
+        if (entry_done[i])
+          text = {text, " (done)"};
+      end
+      if (entries.size() == 0)
+        text = {text, " empty"};
+      text = {text, ", waiting:"};
+      foreach (waiting_pic[i])
+        text = {text, $sformatf(" %0d on port %0d", waiting_pic[i], waiting_port[i])};
+      if (waiting_pic.size() == 0)
+        text = {text, " none"};
+      return text;
     endfunction
   endclass
 

@@ -158,8 +158,8 @@ module dbf_stitcher_tb;
 
   // Order of taking the configuration copies, from the reference model
   picture_order take_order = new();
-  bit order_checked = 1;
   int stale_copies = 0;
+  int late_copies = 0;
   int config_opened [4] = '{-1, -1, -1, -1};
 
   reset_window_t reset_windows [$];
@@ -231,24 +231,45 @@ module dbf_stitcher_tb;
     $finish;
   endfunction
 
+  // Pictures that take part in the order of taking: refused pictures hold no place, and a reset ends the rest
+  function automatic bit holds_place(int j, int k);
+    return picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j];
+  endfunction
+
   // A picture enters once one port has taken its configuration and more data than the assembler and the skid
-  // buffer hold, and then at most one earlier picture may still be open. Refused pictures hold no place, a
-  // picture of one region may be done before earlier ones, and the slack covers the event queue.
+  // buffer hold. The current picture is then the oldest one still open, and the entering picture must be the next
+  // one after it, even when that next one is already done. The slack covers the event queue.
   function automatic void check_picture_window();
-    int open [$];
+    int current;
     foreach (pictures[k]) begin
       if (picture_entry_cycle[k] < 0)
         continue;
-      open.delete();
-      for (int j = 0; j < k; j++)
-        if (picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j]
-            && (picture_exit_cycle[j] < 0 || picture_exit_cycle[j] > picture_entry_cycle[k] + 8))
-          open.push_back(j);
-      if (open.size() >= 2)
-        error($sformatf("picture %0d entered in cycle %0d, while pictures %0d and %0d were still open",
-                        pictures[k].cfg.pic, picture_entry_cycle[k], pictures[open[0]].cfg.pic,
-                        pictures[open[1]].cfg.pic));
+      current = -1;
+      for (int j = 0; j < k && current < 0; j++)
+        if (holds_place(j, k) && (picture_exit_cycle[j] < 0 || picture_exit_cycle[j] > picture_entry_cycle[k] + 8))
+          current = j;
+      if (current < 0)
+        continue;
+      for (int j = current + 1; j < k; j++)
+        if (holds_place(j, k)) begin
+          error($sformatf("picture %0d entered in cycle %0d, while picture %0d was open and picture %0d had been taken after it",
+                          pictures[k].cfg.pic, picture_entry_cycle[k], pictures[current].cfg.pic, pictures[j].cfg.pic));
+          break;
+        end
     end
+  endfunction
+
+  // A picture can be taken once its configuration is in and every picture before the one ahead of it is done
+  function automatic int picture_takeable_cycle(int k);
+    int from = picture_config_cycle[k];
+    bit ahead_seen = 0;
+    for (int j = k - 1; j >= 0; j--)
+      if (holds_place(j, k)) begin
+        if (ahead_seen && picture_exit_cycle[j] > from)
+          from = picture_exit_cycle[j];
+        ahead_seen = 1;
+      end
+    return from;
   endfunction
 
   // Reset windows: rst_n is low after edge from until edge to
@@ -614,8 +635,6 @@ module dbf_stitcher_tb;
     if (config_opened[port] != b.picture)
       return;
     config_opened[port] = -1;
-    if (!order_checked)
-      return;
     take_order.arrive(port, pictures[b.picture].cfg.pic);
     take_stale_copies();
   endfunction
@@ -624,6 +643,15 @@ module dbf_stitcher_tb;
     int pic;
     int port;
     int p;
+    string answer;
+    while (take_order.discarded_pic.size() > 0) begin
+      pic = take_order.discarded_pic.pop_front();
+      port = take_order.discarded_port.pop_front();
+      answer = (take_order.last_refused_code == 3) ? "with code 3" : "with no event";
+      $display("cycle %0d: port %0d offered picture %0d after it was refused or dropped, so its copy and data are discarded %s",
+               cycle, port, pic, answer);
+      late_copies++;
+    end
     while (take_order.stale_pic.size() > 0) begin
       pic = take_order.stale_pic.pop_front();
       port = take_order.stale_port.pop_front();
@@ -632,6 +660,13 @@ module dbf_stitcher_tb;
                cycle, port, pic);
       expect_error(4, pic, port);
       stale_copies++;
+
+      // Take back the refusal event of a refused picture's copy, which is now dropped as stale instead
+      foreach (expected_errors[i])
+        if (expected_errors[i].code == 3 && expected_errors[i].pic == pic && expected_errors[i].port == port) begin
+          expected_errors.delete(i);
+          break;
+        end
       if (p >= 0 && picture_state[p] == PICTURE_ACTIVE) begin
         picture_state[p] = PICTURE_REFUSED;
         picture_refused[p] = 1;
@@ -725,7 +760,7 @@ module dbf_stitcher_tb;
                       wb_pic, wb_kind, wb_x, wb_y));
       return -1;
     end
-    if (order_checked && !take_order.in_table(int'(wb_pic)))
+    if (!take_order.in_table(int'(wb_pic)))
       error($sformatf("write-back beat for picture %0d, which the order of taking has not reached (kind %0d at %0d, %0d)",
                       wb_pic, wb_kind, wb_x, wb_y));
     return p;
@@ -993,9 +1028,17 @@ module dbf_stitcher_tb;
       $display("cycle %0d: error event code %0d, picture %0d, port field %0d, as expected", cycle, done_code,
                done_pic, done_x);
       expected_errors.delete(found);
-      if (order_checked && done_code >= 2 && done_code <= 4 && take_order.in_table(int'(done_pic))) begin
-        take_order.retire(int'(done_pic));
-        take_stale_copies();
+
+      // Free the entry of a refused or dropped picture; a late copy of the last one refused has none
+      if (done_code >= 2 && done_code <= 4) begin
+        if (take_order.in_table(int'(done_pic))) begin
+          take_order.drop(int'(done_pic), int'(done_code));
+          take_stale_copies();
+        end else if (done_code != 4 && !(done_code == 3 && take_order.last_refused == int'(done_pic)
+                                         && take_order.last_refused_code == 3)) begin
+          error($sformatf("%s, which the order of taking has not reached (%s)", what, take_order.describe()));
+          take_order.follow(int'(done_pic));
+        end
       end
       if (done_code >= 2 && done_code <= 4 && pic_lookup[done_pic] >= 0
           && picture_state[pic_lookup[done_pic]] == PICTURE_REFUSED) begin
@@ -1021,19 +1064,19 @@ module dbf_stitcher_tb;
       foreach (pictures[p].units[u])
         if (pictures[p].units[u].done_cycle < 0 || pictures[p].units[u].done_cycle >= cycle)
           error($sformatf("%s before its beats were accepted", what));
-      if (pictures[p].region_count() == 1 && cycle - picture_config_cycle[p] > 32)
-        error($sformatf("%s: one region, but done %0d cycles after its configuration", what,
-                        cycle - picture_config_cycle[p]));
+      if (pictures[p].region_count() == 1 && cycle - picture_takeable_cycle(p) > 32)
+        error($sformatf("%s: one region, but done %0d cycles after it could be taken", what,
+                        cycle - picture_takeable_cycle(p)));
 
       // Check that pictures of several regions finish in the order of taking
-      if (order_checked) begin
-        if (!take_order.in_table(int'(done_pic)))
-          error($sformatf("%s, which the order of taking has not reached", what));
-        else if (pictures[p].region_count() > 1 && take_order.oldest() != int'(done_pic))
-          error($sformatf("%s, but picture %0d was taken before it", what, take_order.oldest()));
-        take_order.retire(int'(done_pic));
-        take_stale_copies();
+      if (!take_order.in_table(int'(done_pic))) begin
+        error($sformatf("%s, which the order of taking has not reached (%s)", what, take_order.describe()));
+        take_order.follow(int'(done_pic));
+      end else if (pictures[p].region_count() > 1 && take_order.oldest() != int'(done_pic)) begin
+        error($sformatf("%s, but picture %0d was taken before it", what, take_order.oldest()));
       end
+      take_order.retire(int'(done_pic));
+      take_stale_copies();
       picture_state[p] = PICTURE_DONE;
       picture_done_cycle[p] = cycle;
       picture_exit_cycle[p] = cycle;
@@ -1179,6 +1222,8 @@ module dbf_stitcher_tb;
     take_order.clear();
     take_order.stale_pic.delete();
     take_order.stale_port.delete();
+    take_order.discarded_pic.delete();
+    take_order.discarded_port.delete();
     config_opened = '{-1, -1, -1, -1};
   endtask
 
@@ -1532,6 +1577,22 @@ module dbf_stitcher_tb;
       error("two pictures: pictures 5, 6 and 7 were not taken in order");
   endtask
 
+  // Two cores of a picture side by side
+  function automatic picture_config_t pair_picture(int pic, int left, int right);
+    picture_config_t c = empty_config(pic, 64, 32);
+    set_region(c, 0, left, 0, 0, 32, 32);
+    set_region(c, 1, right, 32, 0, 64, 32);
+    return c;
+  endfunction
+
+  task automatic wait_picture(int p, int limit);
+    int deadline = cycle + limit;
+    while (picture_state[p] == PICTURE_ACTIVE && cycle < deadline)
+      @(posedge clk);
+    if (picture_state[p] == PICTURE_ACTIVE)
+      error($sformatf("picture %0d is not done %0d cycles after it was sent", pictures[p].cfg.pic, limit));
+  endtask
+
   // Sides of a picture that the stitcher discards
   function automatic void queue_discarded(int port, picture_model m, int count);
     logic [255:0] strip;
@@ -1562,11 +1623,10 @@ module dbf_stitcher_tb;
     beat_t b;
     logic [127:0] record;
     int base [4];
+    int refused;
+    int late_before;
 
     $display("refused configurations, each followed by a good picture");
-
-    // Leave the order of taking unchecked, because a late copy of a refused picture is answered with code 3
-    order_checked = 0;
 
     // Overlapping regions
     c = empty_config(1, 128, 64);
@@ -1702,6 +1762,48 @@ module dbf_stitcher_tb;
     queue_picture(p, ORDER_INTERLEAVE, 0);
 
     wait_finished(30000);
+
+    // Send core 1's copy of refused picture 4 after picture 5 is done: it gets its own code 3
+    late_before = late_copies;
+    c = empty_config(4, 128, 64);
+    set_region(c, 0, 0, 0, 0, 40, 64);
+    set_region(c, 1, 1, 40, 0, 128, 64);
+    refused = add_picture(c, default_profile(seed), PICTURE_REFUSED);
+    expect_error(3, 4, 0);
+    expect_error(3, 4, 1);
+    stand_in = new(grid_2x2(4, 128, 64, 64, 32), default_profile(seed));
+    queue_config(0, refused, 0);
+    queue_discarded(0, stand_in, 3);
+    p = add_picture(pair_picture(5, 0, 2), default_profile(seed + 9), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_picture(p, 2000);
+    queue_config(1, refused, 0);
+    queue_discarded(1, stand_in, 3);
+    wait_finished(3000);
+
+    // Send core 2's copy of picture 6 after the copies of cores 0 and 1 differed and picture 7 is done: no event
+    c = empty_config(6, 192, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    set_region(c, 2, 2, 128, 0, 192, 64);
+    refused = add_picture(c, default_profile(seed), PICTURE_REFUSED);
+    expect_error(2, 6, -1);
+    stand_in = new(c, default_profile(seed));
+    queue_config(0, refused, 0);
+    queue_discarded(0, stand_in, 3);
+    c.cr_qp_offset = -3;
+    for (int beat = 0; beat < 2; beat++)
+      push_beat(1, config_beat(c, beat), 2'd0, 0, -1, -1, 0, 0);
+    queue_discarded(1, stand_in, 3);
+    p = add_picture(pair_picture(7, 0, 1), default_profile(seed + 10), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_picture(p, 2000);
+    queue_config(2, refused, 0);
+    queue_discarded(2, stand_in, 3);
+    wait_finished(3000);
+    $display("refused: %0d copies came after their picture was refused or dropped", late_copies);
+    if (late_copies - late_before != 2)
+      error($sformatf("refused: %0d late copies of pictures 4 and 6 were discarded, expected 2", late_copies - late_before));
   endtask
 
   function automatic void insert_side_of(int port, int position, picture_model m, int segment, bit side);
