@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=latency",
       "+test=ready_drops",
-      "+test=two_pictures",
+      "+test=two_pictures+third_picture",
       "+test=refused",
       "+test=corner_order",
       "+test=qp_offsets",

@@ -1577,6 +1577,88 @@ module dbf_stitcher_tb;
       error("two pictures: pictures 5, 6 and 7 were not taken in order");
   endtask
 
+  // Picture 3 of cores 0 and 1 waits for core 1's copy while cores 2 and 3 send pictures of one region, 4 to 20.
+  // Picture 4 is the next one and is done at once, but picture 5 must wait at core 3's port until picture 3 is
+  // done. A stitcher that takes it runs on until the copy of picture 19 meets the entry of picture 3.
+  task automatic test_third_picture();
+    localparam int FIRST = 3;
+    localparam int AHEAD = 17;
+    picture_config_t c;
+    int first;
+    int third = -1;
+    int p;
+    int core;
+    int previous;
+    int start;
+
+    $display("third picture: picture %0d of cores 0 and 1 waits for core 1, cores 2 and 3 run pictures of one region",
+             FIRST);
+    c = empty_config(FIRST, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    first = add_picture(c, default_profile(seed + 30), PICTURE_ACTIVE);
+    queue_core(first, 0, ORDER_INTERLEAVE, 0);
+    while (picture_copies[first] == 0)
+      @(posedge clk);
+    start = cycle + 8;
+    $display("third picture: core 0's copy in cycle %0d, cores 2 and 3 start in cycle %0d, core 1 in cycle %0d", cycle,
+             start, cycle + 300);
+    queue_core(first, 1, ORDER_INTERLEAVE, cycle + 300);
+
+    // Give each core its next picture once its port has taken the last one
+    for (int ahead = 1; ahead <= AHEAD; ahead++) begin
+      core = (ahead % 2 == 1) ? 2 : 3;
+      while (port_queue[core].size() > 0)
+        @(posedge clk);
+      c = empty_config((FIRST + ahead) % 16, 128, 64);
+      set_region(c, 0, core, 0, 0, 128, 64);
+      previous = pic_lookup[c.pic];
+      if (previous >= 0 && picture_state[previous] == PICTURE_ACTIVE) begin
+        error($sformatf("third picture: core %0d reached picture %0d while picture %0d was still open, so pictures beyond the next one were taken",
+                        core, FIRST + ahead, FIRST));
+
+        // Offer the copy all the same, unregistered, to show what the stitcher makes of it
+        for (int beat = 0; beat < 2; beat++)
+          push_beat(core, config_beat(c, beat), 2'd0, start, -1, -1, 0, 0);
+        continue;
+      end
+      p = add_picture(c, default_profile(seed + 30 + ahead), PICTURE_ACTIVE);
+      if (ahead == 2)
+        third = p;
+      queue_config(core, p, start);
+    end
+    wait_finished(3000);
+
+    $display("third picture: picture %0d done in cycle %0d, picture %0d in cycle %0d", FIRST, picture_done_cycle[first],
+             FIRST + 2, picture_done_cycle[third]);
+    if (picture_done_cycle[first] < 0 || picture_done_cycle[third] < picture_done_cycle[first])
+      error($sformatf("third picture: picture %0d was done before picture %0d", FIRST + 2, FIRST));
+
+    // Repeat with a third picture of cores 3 and 2 that carries data, whose sides must wait as well
+    $display("third picture: picture 5 of cores 0 and 1, picture 6 of core 2, picture 7 of cores 3 and 2 with data");
+    c = empty_config(5, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    first = add_picture(c, default_profile(seed + 50), PICTURE_ACTIVE);
+    queue_core(first, 0, ORDER_INTERLEAVE, 0);
+    while (picture_copies[first] == 0)
+      @(posedge clk);
+    start = cycle + 8;
+    queue_core(first, 1, ORDER_INTERLEAVE, cycle + 300);
+    c = empty_config(6, 128, 64);
+    set_region(c, 0, 2, 0, 0, 128, 64);
+    p = add_picture(c, default_profile(seed + 51), PICTURE_ACTIVE);
+    queue_config(2, p, start);
+    third = add_picture(pair_picture(7, 3, 2), default_profile(seed + 52), PICTURE_ACTIVE);
+    queue_core(third, 3, ORDER_INTERLEAVE, start);
+    queue_core(third, 2, ORDER_INTERLEAVE, start);
+    wait_finished(3000);
+    $display("third picture: picture 5 done in cycle %0d, picture 7 in cycle %0d", picture_done_cycle[first],
+             picture_done_cycle[third]);
+    if (picture_done_cycle[first] < 0 || picture_done_cycle[third] < picture_done_cycle[first])
+      error("third picture: picture 7 was done before picture 5");
+  endtask
+
   // Two cores of a picture side by side
   function automatic picture_config_t pair_picture(int pic, int left, int right);
     picture_config_t c = empty_config(pic, 64, 32);
@@ -2129,6 +2211,7 @@ module dbf_stitcher_tb;
       "latency": test_latency();
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
+      "third_picture": test_third_picture();
       "refused": test_refused();
       "corner_order": test_corner_order();
       "qp_offsets": test_qp_offsets();
@@ -2139,6 +2222,34 @@ module dbf_stitcher_tb;
       "random": test_random();
       default: stop_now($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  // Run the tests that +test names, joined by "+", with a reset between them
+  task automatic run_tests(string names);
+    string name = "";
+    int count = 0;
+    int errors_before;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names.getc(i) != "+") begin
+        name = {name, names.substr(i, i)};
+        continue;
+      end
+      if (count > 0) begin
+        ready_mode = READY_ALWAYS;
+        drop_per_100 = 0;
+        idle_per_100 = '{0, 0, 0, 0};
+        hold_from = -1;
+        hold_to = -1;
+        watchdog_cycle = cycle + 200000;
+        reset_begin(6);
+        reset_end();
+      end
+      errors_before = errors;
+      run_test(name);
+      $display("test %s: %0d errors", name, errors - errors_before);
+      name = "";
+      count++;
+    end
   endtask
 
   initial begin
@@ -2168,7 +2279,7 @@ module dbf_stitcher_tb;
     while (cycle < 14)
       @(posedge clk);
     last_activity = cycle;
-    run_test(test_name);
+    run_tests(test_name);
     check_complete();
     $display("chroma beats: held at most %0d cycles of wb_ready after their first slot's luma beat, %0d between region quadrants",
              chroma_hold_worst, chroma_between_quadrants);
