@@ -60,7 +60,7 @@
       "+test=corner_order",
       "+test=qp_offsets",
       "+test=bypass",
-      "+test=reset",
+      "+test=reset+returning_owner",
       "+test=slices_tiles",
       "+test=last_beat_hold",
       "+test=random +seed=1"

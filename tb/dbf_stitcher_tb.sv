@@ -1675,6 +1675,73 @@ module dbf_stitcher_tb;
       error($sformatf("picture %0d is not done %0d cycles after it was sent", pictures[p].cfg.pic, limit));
   endtask
 
+  // A core owns no region of k pictures in a row, k = 8 to 14, and then owns one with a partner whose copy is
+  // taken first. Each picture goes out once the one before it is done. The returning copy is later than the last
+  // picture taken, so it must be taken however far the numbers have come round since that core's last picture.
+  task automatic test_returning_owner();
+    int p;
+    int number = 0;
+    int returning;
+    int partner;
+    int others [3];
+    int failed [$];
+    string gaps = "";
+    bit lead_in = 1;
+
+    $display("returning owner: a core sits out 8 to 14 pictures, then owns one with a partner that sends first");
+    for (int k = 8; k <= 14; k++) begin
+      returning = k % 4;
+      partner = (k + 1) % 4;
+      for (int i = 0; i < 3; i++)
+        others[i] = (returning + 1 + i) % 4;
+
+      // Start with a picture of the returning core when the last round left none
+      if (lead_in) begin
+        p = add_picture(pair_picture(number % 16, returning, partner), default_profile(seed + number),
+                        PICTURE_ACTIVE);
+        queue_picture(p, ORDER_INTERLEAVE, 0);
+        wait_picture(p, 600);
+        number++;
+      end
+
+      // Leave the returning core out of k pictures
+      for (int i = 0; i < k; i++) begin
+        p = add_picture(pair_picture(number % 16, others[i % 3], others[(i + 1) % 3]),
+                        default_profile(seed + number), PICTURE_ACTIVE);
+        queue_picture(p, ORDER_INTERLEAVE, 0);
+        wait_picture(p, 600);
+        number++;
+      end
+
+      // Send the partner's copy, then the returning core's four cycles after the partner's port took it
+      p = add_picture(pair_picture(number % 16, returning, partner), default_profile(seed + number), PICTURE_ACTIVE);
+      queue_core(p, partner, ORDER_INTERLEAVE, 0);
+      while (picture_copies[p] == 0)
+        @(posedge clk);
+      queue_core(p, returning, ORDER_INTERLEAVE, cycle + 4);
+      wait_picture(p, 600);
+      number++;
+      if (picture_state[p] == PICTURE_DONE) begin
+        $display("returning owner: core %0d sat out %0d pictures and picture %0d with core %0d was done in cycle %0d",
+                 returning, k, pictures[p].cfg.pic, partner, picture_done_cycle[p]);
+        lead_in = 0;
+      end else begin
+        $display("returning owner: core %0d sat out %0d pictures, and picture %0d with core %0d was not done",
+                 returning, k, pictures[p].cfg.pic, partner);
+        failed.push_back(k);
+
+        // Clear the stopped block for the next round
+        reset_begin(6);
+        reset_end();
+        lead_in = 1;
+      end
+    end
+    wait_finished(3000);
+    foreach (failed[i])
+      gaps = {gaps, $sformatf(" %0d", failed[i])};
+    $display("returning owner: %0d of 7 gaps failed:%s", failed.size(), (failed.size() > 0) ? gaps : " none");
+  endtask
+
   // Sides of a picture that the stitcher discards
   function automatic void queue_discarded(int port, picture_model m, int count);
     logic [255:0] strip;
@@ -2212,6 +2279,7 @@ module dbf_stitcher_tb;
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
       "third_picture": test_third_picture();
+      "returning_owner": test_returning_owner();
       "refused": test_refused();
       "corner_order": test_corner_order();
       "qp_offsets": test_qp_offsets();
