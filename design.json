@@ -55,12 +55,12 @@
       "+test=workload",
       "+test=latency",
       "+test=ready_drops",
-      "+test=two_pictures",
+      "+test=two_pictures+third_picture",
       "+test=refused",
       "+test=corner_order",
       "+test=qp_offsets",
       "+test=bypass",
-      "+test=reset",
+      "+test=reset+returning_owner",
       "+test=slices_tiles",
       "+test=last_beat_hold",
       "+test=random +seed=1"

@@ -158,8 +158,8 @@ module dbf_stitcher_tb;
 
   // Order of taking the configuration copies, from the reference model
   picture_order take_order = new();
-  bit order_checked = 1;
   int stale_copies = 0;
+  int late_copies = 0;
   int config_opened [4] = '{-1, -1, -1, -1};
 
   reset_window_t reset_windows [$];
@@ -233,24 +233,45 @@ module dbf_stitcher_tb;
     $finish;
   endfunction
 
+  // Pictures that take part in the order of taking: refused pictures hold no place, and a reset ends the rest
+  function automatic bit holds_place(int j, int k);
+    return picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j];
+  endfunction
+
   // A picture enters once one port has taken its configuration and more data than the assembler and the skid
-  // buffer hold, and then at most one earlier picture may still be open. Refused pictures hold no place, a
-  // picture of one region may be done before earlier ones, and the slack covers the event queue.
+  // buffer hold. The current picture is then the oldest one still open, and the entering picture must be the next
+  // one after it, even when that next one is already done. The slack covers the event queue.
   function automatic void check_picture_window();
-    int open [$];
+    int current;
     foreach (pictures[k]) begin
       if (picture_entry_cycle[k] < 0)
         continue;
-      open.delete();
-      for (int j = 0; j < k; j++)
-        if (picture_generation[j] == picture_generation[k] && picture_state[j] != PICTURE_DEAD && !picture_refused[j]
-            && (picture_exit_cycle[j] < 0 || picture_exit_cycle[j] > picture_entry_cycle[k] + 8))
-          open.push_back(j);
-      if (open.size() >= 2)
-        error($sformatf("picture %0d entered in cycle %0d, while pictures %0d and %0d were still open",
-                        pictures[k].cfg.pic, picture_entry_cycle[k], pictures[open[0]].cfg.pic,
-                        pictures[open[1]].cfg.pic));
+      current = -1;
+      for (int j = 0; j < k && current < 0; j++)
+        if (holds_place(j, k) && (picture_exit_cycle[j] < 0 || picture_exit_cycle[j] > picture_entry_cycle[k] + 8))
+          current = j;
+      if (current < 0)
+        continue;
+      for (int j = current + 1; j < k; j++)
+        if (holds_place(j, k)) begin
+          error($sformatf("picture %0d entered in cycle %0d, while picture %0d was open and picture %0d had been taken after it",
+                          pictures[k].cfg.pic, picture_entry_cycle[k], pictures[current].cfg.pic, pictures[j].cfg.pic));
+          break;
+        end
     end
+  endfunction
+
+  // A picture can be taken once its configuration is in and every picture before the one ahead of it is done
+  function automatic int picture_takeable_cycle(int k);
+    int from = picture_config_cycle[k];
+    bit ahead_seen = 0;
+    for (int j = k - 1; j >= 0; j--)
+      if (holds_place(j, k)) begin
+        if (ahead_seen && picture_exit_cycle[j] > from)
+          from = picture_exit_cycle[j];
+        ahead_seen = 1;
+      end
+    return from;
   endfunction
 
   // Reset windows: rst_n is low after edge from until edge to
@@ -616,8 +637,6 @@ module dbf_stitcher_tb;
     if (config_opened[port] != b.picture)
       return;
     config_opened[port] = -1;
-    if (!order_checked)
-      return;
     take_order.arrive(port, pictures[b.picture].cfg.pic);
     take_stale_copies();
   endfunction
@@ -626,6 +645,15 @@ module dbf_stitcher_tb;
     int pic;
     int port;
     int p;
+    string answer;
+    while (take_order.discarded_pic.size() > 0) begin
+      pic = take_order.discarded_pic.pop_front();
+      port = take_order.discarded_port.pop_front();
+      answer = (take_order.last_refused_code == 3) ? "with code 3" : "with no event";
+      $display("cycle %0d: port %0d offered picture %0d after it was refused or dropped, so its copy and data are discarded %s",
+               cycle, port, pic, answer);
+      late_copies++;
+    end
     while (take_order.stale_pic.size() > 0) begin
       pic = take_order.stale_pic.pop_front();
       port = take_order.stale_port.pop_front();
@@ -634,6 +662,13 @@ module dbf_stitcher_tb;
                cycle, port, pic);
       expect_error(4, pic, port);
       stale_copies++;
+
+      // Take back the refusal event of a refused picture's copy, which is now dropped as stale instead
+      foreach (expected_errors[i])
+        if (expected_errors[i].code == 3 && expected_errors[i].pic == pic && expected_errors[i].port == port) begin
+          expected_errors.delete(i);
+          break;
+        end
       if (p >= 0 && picture_state[p] == PICTURE_ACTIVE) begin
         picture_state[p] = PICTURE_REFUSED;
         picture_refused[p] = 1;
@@ -727,7 +762,7 @@ module dbf_stitcher_tb;
                       wb_pic, wb_kind, wb_x, wb_y));
       return -1;
     end
-    if (order_checked && !take_order.in_table(int'(wb_pic)))
+    if (!take_order.in_table(int'(wb_pic)))
       error($sformatf("write-back beat for picture %0d, which the order of taking has not reached (kind %0d at %0d, %0d)",
                       wb_pic, wb_kind, wb_x, wb_y));
     return p;
@@ -999,9 +1034,17 @@ module dbf_stitcher_tb;
       $display("cycle %0d: error event code %0d, picture %0d, port field %0d, as expected", cycle, done_code,
                done_pic, done_x);
       expected_errors.delete(found);
-      if (order_checked && done_code >= 2 && done_code <= 4 && take_order.in_table(int'(done_pic))) begin
-        take_order.retire(int'(done_pic));
-        take_stale_copies();
+
+      // Free the entry of a refused or dropped picture; a late copy of the last one refused has none
+      if (done_code >= 2 && done_code <= 4) begin
+        if (take_order.in_table(int'(done_pic))) begin
+          take_order.drop(int'(done_pic), int'(done_code));
+          take_stale_copies();
+        end else if (done_code != 4 && !(done_code == 3 && take_order.last_refused == int'(done_pic)
+                                         && take_order.last_refused_code == 3)) begin
+          error($sformatf("%s, which the order of taking has not reached (%s)", what, take_order.describe()));
+          take_order.follow(int'(done_pic));
+        end
       end
       if (done_code >= 2 && done_code <= 4 && pic_lookup[done_pic] >= 0
           && picture_state[pic_lookup[done_pic]] == PICTURE_REFUSED) begin
@@ -1027,19 +1070,19 @@ module dbf_stitcher_tb;
       foreach (pictures[p].units[u])
         if (pictures[p].units[u].done_cycle < 0 || pictures[p].units[u].done_cycle >= cycle)
           error($sformatf("%s before its beats were accepted", what));
-      if (pictures[p].region_count() == 1 && cycle - picture_config_cycle[p] > 32)
-        error($sformatf("%s: one region, but done %0d cycles after its configuration", what,
-                        cycle - picture_config_cycle[p]));
+      if (pictures[p].region_count() == 1 && cycle - picture_takeable_cycle(p) > 32)
+        error($sformatf("%s: one region, but done %0d cycles after it could be taken", what,
+                        cycle - picture_takeable_cycle(p)));
 
       // Check that pictures of several regions finish in the order of taking
-      if (order_checked) begin
-        if (!take_order.in_table(int'(done_pic)))
-          error($sformatf("%s, which the order of taking has not reached", what));
-        else if (pictures[p].region_count() > 1 && take_order.oldest() != int'(done_pic))
-          error($sformatf("%s, but picture %0d was taken before it", what, take_order.oldest()));
-        take_order.retire(int'(done_pic));
-        take_stale_copies();
+      if (!take_order.in_table(int'(done_pic))) begin
+        error($sformatf("%s, which the order of taking has not reached (%s)", what, take_order.describe()));
+        take_order.follow(int'(done_pic));
+      end else if (pictures[p].region_count() > 1 && take_order.oldest() != int'(done_pic)) begin
+        error($sformatf("%s, but picture %0d was taken before it", what, take_order.oldest()));
       end
+      take_order.retire(int'(done_pic));
+      take_stale_copies();
       picture_state[p] = PICTURE_DONE;
       picture_done_cycle[p] = cycle;
       picture_exit_cycle[p] = cycle;
@@ -1185,6 +1228,8 @@ module dbf_stitcher_tb;
     take_order.clear();
     take_order.stale_pic.delete();
     take_order.stale_port.delete();
+    take_order.discarded_pic.delete();
+    take_order.discarded_port.delete();
     config_opened = '{-1, -1, -1, -1};
   endtask
 
@@ -1770,6 +1815,171 @@ module dbf_stitcher_tb;
       error("two pictures: pictures 5, 6 and 7 were not taken in order");
   endtask
 
+  // Picture 3 of cores 0 and 1 waits for core 1's copy while cores 2 and 3 send pictures of one region, 4 to 20.
+  // Picture 4 is the next one and is done at once, but picture 5 must wait at core 3's port until picture 3 is
+  // done. A stitcher that takes it runs on until the copy of picture 19 meets the entry of picture 3.
+  task automatic test_third_picture();
+    localparam int FIRST = 3;
+    localparam int AHEAD = 17;
+    picture_config_t c;
+    int first;
+    int third = -1;
+    int p;
+    int core;
+    int previous;
+    int start;
+
+    $display("third picture: picture %0d of cores 0 and 1 waits for core 1, cores 2 and 3 run pictures of one region",
+             FIRST);
+    c = empty_config(FIRST, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    first = add_picture(c, default_profile(seed + 30), PICTURE_ACTIVE);
+    queue_core(first, 0, ORDER_INTERLEAVE, 0);
+    while (picture_copies[first] == 0)
+      @(posedge clk);
+    start = cycle + 8;
+    $display("third picture: core 0's copy in cycle %0d, cores 2 and 3 start in cycle %0d, core 1 in cycle %0d", cycle,
+             start, cycle + 300);
+    queue_core(first, 1, ORDER_INTERLEAVE, cycle + 300);
+
+    // Give each core its next picture once its port has taken the last one
+    for (int ahead = 1; ahead <= AHEAD; ahead++) begin
+      core = (ahead % 2 == 1) ? 2 : 3;
+      while (port_queue[core].size() > 0)
+        @(posedge clk);
+      c = empty_config((FIRST + ahead) % 16, 128, 64);
+      set_region(c, 0, core, 0, 0, 128, 64);
+      previous = pic_lookup[c.pic];
+      if (previous >= 0 && picture_state[previous] == PICTURE_ACTIVE) begin
+        error($sformatf("third picture: core %0d reached picture %0d while picture %0d was still open, so pictures beyond the next one were taken",
+                        core, FIRST + ahead, FIRST));
+
+        // Offer the copy all the same, unregistered, to show what the stitcher makes of it
+        for (int beat = 0; beat < 2; beat++)
+          push_beat(core, config_beat(c, beat), 2'd0, start, -1, -1, 0, 0);
+        continue;
+      end
+      p = add_picture(c, default_profile(seed + 30 + ahead), PICTURE_ACTIVE);
+      if (ahead == 2)
+        third = p;
+      queue_config(core, p, start);
+    end
+    wait_finished(3000);
+
+    $display("third picture: picture %0d done in cycle %0d, picture %0d in cycle %0d", FIRST, picture_done_cycle[first],
+             FIRST + 2, picture_done_cycle[third]);
+    if (picture_done_cycle[first] < 0 || picture_done_cycle[third] < picture_done_cycle[first])
+      error($sformatf("third picture: picture %0d was done before picture %0d", FIRST + 2, FIRST));
+
+    // Repeat with a third picture of cores 3 and 2 that carries data, whose sides must wait as well
+    $display("third picture: picture 5 of cores 0 and 1, picture 6 of core 2, picture 7 of cores 3 and 2 with data");
+    c = empty_config(5, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    first = add_picture(c, default_profile(seed + 50), PICTURE_ACTIVE);
+    queue_core(first, 0, ORDER_INTERLEAVE, 0);
+    while (picture_copies[first] == 0)
+      @(posedge clk);
+    start = cycle + 8;
+    queue_core(first, 1, ORDER_INTERLEAVE, cycle + 300);
+    c = empty_config(6, 128, 64);
+    set_region(c, 0, 2, 0, 0, 128, 64);
+    p = add_picture(c, default_profile(seed + 51), PICTURE_ACTIVE);
+    queue_config(2, p, start);
+    third = add_picture(pair_picture(7, 3, 2), default_profile(seed + 52), PICTURE_ACTIVE);
+    queue_core(third, 3, ORDER_INTERLEAVE, start);
+    queue_core(third, 2, ORDER_INTERLEAVE, start);
+    wait_finished(3000);
+    $display("third picture: picture 5 done in cycle %0d, picture 7 in cycle %0d", picture_done_cycle[first],
+             picture_done_cycle[third]);
+    if (picture_done_cycle[first] < 0 || picture_done_cycle[third] < picture_done_cycle[first])
+      error("third picture: picture 7 was done before picture 5");
+  endtask
+
+  // Two cores of a picture side by side
+  function automatic picture_config_t pair_picture(int pic, int left, int right);
+    picture_config_t c = empty_config(pic, 64, 32);
+    set_region(c, 0, left, 0, 0, 32, 32);
+    set_region(c, 1, right, 32, 0, 64, 32);
+    return c;
+  endfunction
+
+  task automatic wait_picture(int p, int limit);
+    int deadline = cycle + limit;
+    while (picture_state[p] == PICTURE_ACTIVE && cycle < deadline)
+      @(posedge clk);
+    if (picture_state[p] == PICTURE_ACTIVE)
+      error($sformatf("picture %0d is not done %0d cycles after it was sent", pictures[p].cfg.pic, limit));
+  endtask
+
+  // A core owns no region of k pictures in a row, k = 8 to 14, and then owns one with a partner whose copy is
+  // taken first. Each picture goes out once the one before it is done. The returning copy is later than the last
+  // picture taken, so it must be taken however far the numbers have come round since that core's last picture.
+  task automatic test_returning_owner();
+    int p;
+    int number = 0;
+    int returning;
+    int partner;
+    int others [3];
+    int failed [$];
+    string gaps = "";
+    bit lead_in = 1;
+
+    $display("returning owner: a core sits out 8 to 14 pictures, then owns one with a partner that sends first");
+    for (int k = 8; k <= 14; k++) begin
+      returning = k % 4;
+      partner = (k + 1) % 4;
+      for (int i = 0; i < 3; i++)
+        others[i] = (returning + 1 + i) % 4;
+
+      // Start with a picture of the returning core when the last round left none
+      if (lead_in) begin
+        p = add_picture(pair_picture(number % 16, returning, partner), default_profile(seed + number),
+                        PICTURE_ACTIVE);
+        queue_picture(p, ORDER_INTERLEAVE, 0);
+        wait_picture(p, 600);
+        number++;
+      end
+
+      // Leave the returning core out of k pictures
+      for (int i = 0; i < k; i++) begin
+        p = add_picture(pair_picture(number % 16, others[i % 3], others[(i + 1) % 3]),
+                        default_profile(seed + number), PICTURE_ACTIVE);
+        queue_picture(p, ORDER_INTERLEAVE, 0);
+        wait_picture(p, 600);
+        number++;
+      end
+
+      // Send the partner's copy, then the returning core's four cycles after the partner's port took it
+      p = add_picture(pair_picture(number % 16, returning, partner), default_profile(seed + number), PICTURE_ACTIVE);
+      queue_core(p, partner, ORDER_INTERLEAVE, 0);
+      while (picture_copies[p] == 0)
+        @(posedge clk);
+      queue_core(p, returning, ORDER_INTERLEAVE, cycle + 4);
+      wait_picture(p, 600);
+      number++;
+      if (picture_state[p] == PICTURE_DONE) begin
+        $display("returning owner: core %0d sat out %0d pictures and picture %0d with core %0d was done in cycle %0d",
+                 returning, k, pictures[p].cfg.pic, partner, picture_done_cycle[p]);
+        lead_in = 0;
+      end else begin
+        $display("returning owner: core %0d sat out %0d pictures, and picture %0d with core %0d was not done",
+                 returning, k, pictures[p].cfg.pic, partner);
+        failed.push_back(k);
+
+        // Clear the stopped block for the next round
+        reset_begin(6);
+        reset_end();
+        lead_in = 1;
+      end
+    end
+    wait_finished(3000);
+    foreach (failed[i])
+      gaps = {gaps, $sformatf(" %0d", failed[i])};
+    $display("returning owner: %0d of 7 gaps failed:%s", failed.size(), (failed.size() > 0) ? gaps : " none");
+  endtask
+
   // Sides of a picture that the stitcher discards
   function automatic void queue_discarded(int port, picture_model m, int count);
     logic [255:0] strip;
@@ -1800,11 +2010,10 @@ module dbf_stitcher_tb;
     beat_t b;
     logic [127:0] record;
     int base [4];
+    int refused;
+    int late_before;
 
     $display("refused configurations, each followed by a good picture");
-
-    // Leave the order of taking unchecked, because a late copy of a refused picture is answered with code 3
-    order_checked = 0;
 
     // Overlapping regions
     c = empty_config(1, 128, 64);
@@ -1940,6 +2149,48 @@ module dbf_stitcher_tb;
     queue_picture(p, ORDER_INTERLEAVE, 0);
 
     wait_finished(30000);
+
+    // Send core 1's copy of refused picture 4 after picture 5 is done: it gets its own code 3
+    late_before = late_copies;
+    c = empty_config(4, 128, 64);
+    set_region(c, 0, 0, 0, 0, 40, 64);
+    set_region(c, 1, 1, 40, 0, 128, 64);
+    refused = add_picture(c, default_profile(seed), PICTURE_REFUSED);
+    expect_error(3, 4, 0);
+    expect_error(3, 4, 1);
+    stand_in = new(grid_2x2(4, 128, 64, 64, 32), default_profile(seed));
+    queue_config(0, refused, 0);
+    queue_discarded(0, stand_in, 3);
+    p = add_picture(pair_picture(5, 0, 2), default_profile(seed + 9), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_picture(p, 2000);
+    queue_config(1, refused, 0);
+    queue_discarded(1, stand_in, 3);
+    wait_finished(3000);
+
+    // Send core 2's copy of picture 6 after the copies of cores 0 and 1 differed and picture 7 is done: no event
+    c = empty_config(6, 192, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    set_region(c, 2, 2, 128, 0, 192, 64);
+    refused = add_picture(c, default_profile(seed), PICTURE_REFUSED);
+    expect_error(2, 6, -1);
+    stand_in = new(c, default_profile(seed));
+    queue_config(0, refused, 0);
+    queue_discarded(0, stand_in, 3);
+    c.cr_qp_offset = -3;
+    for (int beat = 0; beat < 2; beat++)
+      push_beat(1, config_beat(c, beat), 2'd0, 0, -1, -1, 0, 0);
+    queue_discarded(1, stand_in, 3);
+    p = add_picture(pair_picture(7, 0, 1), default_profile(seed + 10), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_picture(p, 2000);
+    queue_config(2, refused, 0);
+    queue_discarded(2, stand_in, 3);
+    wait_finished(3000);
+    $display("refused: %0d copies came after their picture was refused or dropped", late_copies);
+    if (late_copies - late_before != 2)
+      error($sformatf("refused: %0d late copies of pictures 4 and 6 were discarded, expected 2", late_copies - late_before));
   endtask
 
   function automatic void insert_side_of(int port, int position, picture_model m, int segment, bit side);
@@ -2268,6 +2519,8 @@ module dbf_stitcher_tb;
       "latency": test_latency();
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
+      "third_picture": test_third_picture();
+      "returning_owner": test_returning_owner();
       "refused": test_refused();
       "corner_order": test_corner_order();
       "qp_offsets": test_qp_offsets();
@@ -2278,6 +2531,34 @@ module dbf_stitcher_tb;
       "random": test_random();
       default: stop_now($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  // Run the tests that +test names, joined by "+", with a reset between them
+  task automatic run_tests(string names);
+    string name = "";
+    int count = 0;
+    int errors_before;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names.getc(i) != "+") begin
+        name = {name, names.substr(i, i)};
+        continue;
+      end
+      if (count > 0) begin
+        ready_mode = READY_ALWAYS;
+        drop_per_100 = 0;
+        idle_per_100 = '{0, 0, 0, 0};
+        hold_from = -1;
+        hold_to = -1;
+        watchdog_cycle = cycle + 200000;
+        reset_begin(6);
+        reset_end();
+      end
+      errors_before = errors;
+      run_test(name);
+      $display("test %s: %0d errors", name, errors - errors_before);
+      name = "";
+      count++;
+    end
   endtask
 
   initial begin
@@ -2307,7 +2588,7 @@ module dbf_stitcher_tb;
     while (cycle < 14)
       @(posedge clk);
     last_activity = cycle;
-    run_test(test_name);
+    run_tests(test_name);
     check_complete();
     $display("chroma beats: held at most %0d cycles of wb_ready after their first slot's luma beat, %0d between region quadrants",
              chroma_hold_worst, chroma_between_quadrants);
