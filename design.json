@@ -53,16 +53,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=vertical_windows",
       "+test=latency",
       "+test=ready_drops",
       "+test=two_pictures+third_picture",
       "+test=refused",
       "+test=corner_order",
-      "+test=qp_offsets",
-      "+test=bypass",
+      "+test=qp_offsets+bypass",
       "+test=reset+returning_owner",
-      "+test=slices_tiles",
-      "+test=last_beat_hold",
+      "+test=slices_tiles+wide_picture",
+      "+test=last_beat_hold+format_errors",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

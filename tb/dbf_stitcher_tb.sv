@@ -1344,12 +1344,6 @@ module dbf_stitcher_tb;
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(40000);
     report_throughput(p);
-
-    // The bench may have twelve runs at most, so these parts share the workload's run, after its figures. Each
-    // reports its own errors and lets the run go on unless the stitcher stops.
-    test_vertical_windows();
-    test_format_errors();
-    test_wide_picture();
   endtask
 
   function automatic int next_picture_number();
