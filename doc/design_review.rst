@@ -29,9 +29,9 @@ Bench runs are named by their ``+test`` argument. Flow figures are kept in the r
      - A crossing region changes 60 luma and up to 24 chroma samples, which overflows a two-beat format
        for each segment. At 500 segments each 1,000 cycles the port then has no spare beat.
      - Serious
-     - Beats packed by region and across segments: a region in four beats, the chroma of three horizontal
-       segments in one. The plan derives the port's load (1,000 beats each 1,000 cycles in a vertical-only
-       window).
+     - Beats packed by region and across segments: a region in four beats, the chroma of up to three
+       horizontal segments of one span in one, which in streaming work holds one or two. The plan derives
+       the port's load (1,000 beats each 1,000 cycles in a vertical-only or a horizontal-only window).
      - ``test=workload``
    * - 3
      - A vertical segment's latency, counted from its own second side, cannot meet 15 cycles. HEVC order

@@ -160,8 +160,11 @@ A beat is transferred in every cycle in which ``wb_valid`` and ``wb_ready`` are 
 ``wb_ready`` in any cycle and for any time. The stitcher then holds its beats, stops issuing filter passes
 once its queue is full, and finally lowers its ingress ports' ``ready``. No beat is lost or repeated.
 
-To keep the block's throughput, accept one beat every cycle. A window of vertical boundary work sends
-exactly one beat each cycle, and the sustained 2x2 4K workload averages 786 beats each 1,000 cycles, as the plan derives.
+To keep the block's throughput, accept one beat every cycle. At the target rate a window of vertical
+boundary work sends one beat each cycle, and so does a window of horizontal work, because a chroma beat
+there holds one segment or two, so the write buffer may receive a beat in every cycle of either. The
+sustained 2x2 4K workload sends 1.96 beats a segment, which is 978 beats each 1,000 cycles at the target,
+as the plan derives.
 
 ================  ==============================================================================
 ``wb_kind``       Beat

@@ -60,6 +60,7 @@ packet lists the regions. The stitcher accepts a configuration when all of these
 * the regions do not overlap and together cover the picture;
 * no core owns more than one region;
 * every region edge that is not a picture edge lies on a multiple of 16 luma samples;
+* the picture is at most 4,096 luma samples wide and 4,088 high;
 * every point where a vertical boundary ends on, or passes, a horizontal boundary inside the picture has a
   horizontal span on both sides of it, so that both of its crossing segments are horizontal span segments.
 

@@ -308,15 +308,26 @@ makes one write and one read for each segment, 1,000 accesses each 1,000 cycles.
 for each segment (one vertical and one crossing), 1,000 passes each 1,000 cycles. The write-back port, as
 derived below, sends 1,000 beats each 1,000 cycles. None of them may lose a cycle.
 
+The design does not reach this yet. In the bench's vertical-only windows (run ``vertical_windows``) it
+gives 466, 448 and 418 segments each 1,000 cycles. A port's next side can be taken two cycles after its
+last one at the earliest, a region's crossing passes are reserved in fixed slots after its lower pass
+(only the right one may yield a slot for one cycle), and a lower pass waits for four write-back credits.
+With two spans whose upper and lower passes come from the same two ports, no schedule fills every engine
+slot under those rules.
+
 Write-back load
 ~~~~~~~~~~~~~~~
 
 Beats are packed by region and across segments. A region of two vertical segments leaves in four beats. A
-horizontal segment leaves its luma in one beat, and three segments of one span share a chroma beat. The
-crossing segments leave inside their crossing region.
+horizontal segment leaves its luma in one beat, and its chroma in a beat that holds up to three segments of
+one span. A span's segments complete at least three cycles apart, because each of its two ports takes three
+beats a side, and a chroma beat leaves four cycles after its first slot is filled, or as soon as a segment of
+another span comes out. In streaming work a chroma beat therefore holds one or two segments, and three only
+after passes have bunched behind a stall. The crossing segments leave inside their crossing region.
 
 The workload picture has 540 vertical segments (two spans of 272 and 268) and 960 horizontal segments (two
-spans of 480, each with one crossing segment).
+spans of 480, each with one crossing segment). The chroma count below is the one that the bench's workload
+run printed (``write-back:`` line).
 
 ==========================  =========================================================  ==========
 Beats                       Derivation                                                 Count
@@ -325,23 +336,23 @@ Interior regions            135 in the upper span and 133 in the lower, 4 beats 
 Crossing region             One, 4 beats                                               4
 Picture edge half regions   Top and bottom, 2 beats each                               4
 Horizontal luma             960 segments less the 2 crossing segments                  958
-Horizontal chroma           479 segments in each span, three to a beat                 320
-Total                       For 1,500 segments                                         2,358
+Horizontal chroma           958 segments, 832 beats of one segment and 63 of two       895
+Total                       For 1,500 segments                                         2,933
 ==========================  =========================================================  ==========
 
 At 500 segments each 1,000 cycles the picture takes 3,000 cycles, so the port carries on average
-2,358 / 3 = 786 beats each 1,000 cycles.
+2,933 / 3 = 978 beats each 1,000 cycles. The workload run took 3,113 cycles, an average of 942.
 
 =============================  ========================  ==============================
 Window                         Beats for each segment    Beats each 1,000 cycles
 =============================  ========================  ==============================
 Vertical sides only            2                         1,000
-Horizontal sides only          4/3                       667
-Whole 2x2 picture              2,358 / 1,500 = 1.57      786
+Horizontal sides only          2                         1,000
+Whole 2x2 picture              2,933 / 1,500 = 1.96      978
 =============================  ========================  ==============================
 
-The port has no spare beat in a vertical-only window. Any beat lost to a late ``wb_ready`` would lower the
-rate for good, which is why ``wb_ready`` drives the load enable of the write-back register directly
+The port has no spare beat in a vertical-only or a horizontal-only window. Any beat lost to a late
+``wb_ready`` would lower the rate for good, which is why ``wb_ready`` drives the load enable of the write-back register directly
 instead of passing through a pin register.
 
 Floorplan
