@@ -55,6 +55,8 @@ module writeback_path_tb;
     .rst(rst),
     .port_open(port_open),
     .scan_en(1'b0),
+    // No engine stands behind the results here, so no crossing pass is ever held for the E0 register
+    .e0_valid(1'b0),
     .result(result),
     .xing_in(xing_in),
     .tile_load_valid(tile_load_valid),
