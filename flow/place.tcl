@@ -6,6 +6,25 @@ source flow/setup.tcl
 # The cells fill only about a third of the free rows, and spreading them leaves the pin channels room to route.
 set density 0.55
 
+# Keep the write-back register by its pins
+# Placed freely, part of it went up to 215 um west of its wb_data pins, whose budget leaves 450 ps inside the
+# block, and a register-to-pin path then missed setup by 219 ps on the extracted wires. A region along the
+# south edge under the write-back pins holds it there.
+if {$stage eq "place_global"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block writeback_register]
+    odb::dbBox_create $region [expr {175 * $dbu}] [$core yMin] [$core xMax] [expr {[$core yMin] + 20 * $dbu}]
+    set group [odb::dbGroup_create $region writeback_register]
+    foreach inst [$block getInsts] {
+        if {[string match "u_writeback.u_packer.u_queue.out_entry*" [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    puts "place: [llength [$group getInsts]] write-back register flops in their region"
+}
+
 # Place for wire length and timing
 # The first placement only gives the scan stitch its flop places, and the place stage starts again from the
 # stitched design.
