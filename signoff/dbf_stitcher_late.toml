@@ -14,7 +14,7 @@ start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the late change is an ECO that keeps the frozen outline and pins"
 
-# At most 3% of the frozen layout's 114,590 placed cells may move
+# At most 3% of the frozen layout's 114,709 placed cells may move
 [[goal]]
 figure = "cells_moved"
-max = 3437
+max = 3441
