@@ -47,6 +47,13 @@ Release 1.0               0c06a18      sign-off         +14.9 ps    0          +
                           (clean       (both builds,    (sign-off)             (sign-off)                      deck pass
                           checkout)    own checks and
                                        hand-off pass)
+Port mends, first layout  (merged      ECO (setup       -95.9 ps    --         +3.3 ps     --                  10 shorts   --
+                          RTL, work    missed, ECO      (flow,                 (flow)                          after ECO
+                          tree of      route failed)    extracted)
+                          5c01fab)
+Port mends                3cae081      sign-off         +9.5 ps     0          +5.9 ps     14,985 tracks on    0 router    39,688 um2
+                                       (frozen whole    (flow)                 (flow)      10,015 edges
+                                       run)                                                before repair
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -63,3 +70,4 @@ Records
 * `Release run from a clean checkout <09-release-run.rst>`_
 * `Release 1.0 run from a clean checkout <10-release-1.0.rst>`_
 * `Release 1.0: one make signoff from a clean checkout <11-release-1.0.rst>`_
+* `Five port defects mended, and the new layout <12-port-mends.rst>`_

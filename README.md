@@ -41,6 +41,16 @@ macros' power is the limits' figure, so those slacks and the IR drop are estimat
 
 ## Status
 
+**The RTL after release 1.0 mends five port defects, and its new layout is being signed off.** From
+commit 3cae081 the configuration table holds a third picture until the current one is done, takes a
+returning owner's copy after any number of pictures, and filters pictures 4,096 samples wide; no format or
+stray event is lost; and a port assembles its next side while a complete one waits (runs/12-port-mends.rst).
+The vertical-only windows still reach only 466, 448 and 418 segments each 1,000 cycles against 500, so the
+`vertical_windows` run fails, and with it gatesim, coverage and mutants are open (signoff/pending). The new
+layout keeps the outline, pins and pin order: flow setup +9.5 ps, hold +5.9 ps, 114,709 cells placed; the
+late change on it adds 104 cells and removes 51, with both proofs passing. Its whole sign-off run had not
+ended at this commit. The rest of this section, and the table above, are release 1.0's.
+
 **Release 1.0 is made, from commit 0c06a18.** One `make signoff` on a clean checkout of that commit with
 an empty build folder (runs/11-release-1.0.rst, 2026-12-23, 3 hours 40 minutes, exit status 0) rebuilt
 both builds to GDS and gave SIGNOFF PASS in the whole sign-off run of each: `dbf_stitcher` (28 checks, 98
