@@ -112,14 +112,14 @@ Clocking at the boundary
 
 The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan
 shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
-inside, in which the macros are clocked ahead of the registers. At the slow corner, in the signed-off
-layout, the registers' clock arrives 302.9 to 347.0 ps after the ``clk`` pin (mean 321.8 ps, 44.1 ps of
-spread) and the macros' 195.4 to 209.2 ps after it, so the macros lead by about 118 ps. At the fast corner
-the registers' clock arrives 172.0 to 210.2 ps after the pin (mean 187.5 ps, 38.2 ps of spread) and the
-macros' 117.6 to 125.9 ps, a lead of about 66 ps. These are the project's clock check (``make check-clock``,
-derates off) on the layout of release 1.0, built from a clean checkout of commit 0c06a18
-(record *Release 1.0: one make signoff from a clean checkout*). The hand-off Liberty
-views give the delay from the ``clk`` pin to the registers' mean arrival at each corner. Balance your tree to that delay, so that the
+inside, in which the macros are clocked ahead of the registers. At the slow corner, in the layout of
+commit 3cae081, the registers' clock arrives 320.9 to 371.2 ps after the ``clk`` pin (mean 342.8 ps, 50.3
+ps of spread) and the macros' 197.6 to 215.7 ps after it, so the macros lead by about 137 ps. At the fast
+corner the registers' clock arrives 184.4 to 221.6 ps after the pin (mean 199.9 ps, 37.2 ps of spread) and
+the macros' 118.4 to 136.5 ps, a lead of about 75 ps. These are the project's clock check (``make
+check-clock``, derates off) on that layout (record *Five port defects mended, and the new layout*). The
+hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at each corner.
+Balance your tree to that delay, so that the
 neighbouring cores' and write buffer's registers see the edge that the budgets assume.
 
 Reset
@@ -235,7 +235,8 @@ edge for the wires to the pins: each of the west and east edges holds 272 pins o
 straps of the block's grid are its supply pins, which the chip's grid joins from above.
 
 Inside, each SRAM macro has a 1.0 um keep-out for standard cells, and the north wall's pairs of macros face
-8 um pin channels; these are the block's own and need nothing from the chip.
+8 um pin channels, and the write-back register is placed in a band 20 um deep along the south edge under
+the write-back pins; these are the block's own and need nothing from the chip.
 
 Rules for the cores' software
 -----------------------------

@@ -9,8 +9,9 @@ block on one clock at 1.0 GHz, with 17 SRAM macros.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the final placement: the north wall of twelve horizontal-lane macros, the vertical
-group south-west of centre, ingress pins west and east, write-back pins south and event pins north.
+The picture shows the placement of commit 3cae081: the north wall of twelve horizontal-lane macros, the
+vertical group south-west of centre, the write-back register's band along the south edge east of centre,
+ingress pins west and east, write-back pins south and event pins north.
 
 ## Targets and results
 
