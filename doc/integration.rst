@@ -217,7 +217,7 @@ The block's grid rises to M8 and M9, which carry the chip's power in straps 1.6 
 each supply, and the analysis feeds it from the chip's bumps at 84 VDD and 72 VSS points on those straps.
 Signals use M2 to M7, so no chip signal can be routed over the block. The static IR limit of 2% per rail is
 the block's own share, and the drop from the package down to the bumps must be budgeted at chip level.
-The signed-off layout drops 1.55% on VDD and 1.87% on VSS for 123.9 mW. These figures rest on the macros'
+The layout of commit 3cae081 drops 1.46% on VDD and 1.31% on VSS for 125.0 mW in its sign-off run. These figures rest on the macros'
 stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
 whose views are typical only.
 

@@ -1,6 +1,32 @@
 Stitcher release notes
 ======================
 
+After release 1.0
+-----------------
+
+Status: **not released.** The RTL of commit 3cae081 mends five defects of release 1.0 at the ports, four
+of them in full (record *Five port defects mended, and the new layout*):
+
+* a configuration beyond the next picture is held until the current picture is done, even when the next
+  picture, of one region, is already done;
+* a core that sat out 8 to 14 pictures has its next copy taken, not dropped with code 4;
+* pictures 4,096 luma samples wide are filtered (heights of 4,096 and more stay refused);
+* no format (code 1) or stray (code 5) event is lost: a port's ``ready`` is held while its events wait;
+* a port assembles its next side while a complete one waits. Vertical-only work still reaches only 466,
+  448 and 418 segments each 1,000 cycles in the bench's three windows, against 500.
+
+Its frozen build, on the same outline, pins and pin order, had a whole sign-off run with verdict SIGNOFF
+OPEN: 24 checks passed, and open are only bench, coverage, mutants and gatesim, because the vertical-window
+run fails. Setup slack +22.7 ps, hold +6.1 ps, IR drop 1.46% on VDD and 1.31% on VSS, 125.0 mW (estimates
+on the macros' typical views and stated power). The late change on it keeps pins, pin order and outline,
+moves no cell, adds 104 and removes 51, and passes both equivalence proofs, but has no whole run yet.
+Neither build has been made by ``make signoff`` from a clean checkout.
+
+Found and not mended: two stray sides of different pictures queued on one port both report the later
+picture in ``done_pic``; a port held for its format events waits while a lower-numbered port makes an
+error every cycle; after a reset, a picture whose owner offered a later copy is dropped by comparing that
+copy with the waiting picture's number, not with the latest picture taken.
+
 Release 1.0
 -----------
 

@@ -152,3 +152,48 @@ lock,design,structure,equiv,frozen,goals``): ``frozen`` passed with no change to
 0 cells moved (goal at most 3,441), 104 added, 51 removed, 175 nets rerouted; ``equiv`` and ``structure``
 passed. The goals on the bench and the die area had no figure in that partial run, so ``goals`` reported
 an error there.
+
+Sign-off
+--------
+
+The frozen build's whole run (``signoff run signoff/dbf_stitcher.toml -j 12 --record``), on main's build
+folder, from 19:08:08 to 21:10:48 UTC:
+
+::
+
+    OPEN  bench        14 of 15 items passed, 126 s
+    OPEN  coverage     1 of 2 items passed, 135 s
+    OPEN  mutants      0 of 1 items passed, 211 s
+    OPEN  gatesim      22 of 24 items passed, 559 s
+    PASS  lvs          7 of 7 items passed, 964 s
+    PASS  drc          3 of 3 items passed, 1199 s
+    PASS  slack        36 of 36 items passed, 2339 s
+    PASS  power        3 of 3 items passed, 2342 s
+    PASS  sdc          22 of 22 items passed, 6562 s
+    PASS  ir           2 of 2 items passed, 6866 s
+    PASS  routing      5 of 5 items passed, 7346 s
+    slack setup/func/SS 0.022731 ns, u_engine.g_luma[2].u_luma_filter.e3_delta[1]$_DFF_P_/QN to u_engine.e4_p[92]$_DFF_P_/D
+    ir drop/VDD 1.4557 % (at most 2), ir drop/VSS 1.3081 % (at most 2)
+    power total 125 mW on the run test=workload, mode func, corner TT
+    SIGNOFF OPEN dbf_stitcher (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack +22.7 ps (release 1.0: +14.9), hold +6.1 ps (+6.8), IR drop 1.46% on VDD and 1.31% on VSS
+(1.55% and 1.87%), 125.0 mW (123.9), all on the macros' typical views and stated power, so estimates. The
+open checks are the pending items alone. ``--record`` wrote the frozen build's figures to
+runs/signoff.csv. The single-threaded timing audits took about 70 of the run's 122 minutes.
+
+The own checks passed on both builds: SLVT 10.32% of 114,709 standard cells (10.33% of 114,762 in the
+late build), utilization 56.31% at 1.6000:1, 867 signal pins on their edges, the four-state reset check, a
+shift through all 8 chains of 3,134 or 3,135 flops, and a register clock skew of 50.3 ps at the slow corner
+(limit 60) and 37.2 ps at the fast. The engine's unit test on the late change passed (3,996 of 3,996) and
+both builds' pins match *Stitcher pin order*. CI (``.ci/run`` on a clean clone of 3cae081, empty HOME)
+passed.
+
+``make handoff-gather`` gathered both builds. The frozen build's read-back passed every item, its sign-off
+summary being this run (verdict SIGNOFF OPEN); its manifest names commit 871c0b2 with a modified work tree,
+because the layout stages ran before their flow changes were committed (their content equals 3cae081's).
+The late build's read-back failed on ``signoff_summary`` alone, since it has no whole run.
+
+Not done: the late build's whole run (about 100 minutes more did not fit in the session), and a ``make
+signoff`` of these builds from a clean checkout.

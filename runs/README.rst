@@ -51,9 +51,10 @@ Port mends, first layout  (merged      ECO (setup       -95.9 ps    --         +
                           RTL, work    missed, ECO      (flow,                 (flow)                          after ECO
                           tree of      route failed)    extracted)
                           5c01fab)
-Port mends                3cae081      sign-off         +9.5 ps     0          +5.9 ps     14,985 tracks on    0 router    39,688 um2
-                                       (frozen whole    (flow)                 (flow)      10,015 edges
-                                       run)                                                before repair
+Port mends                3cae081      sign-off         +22.7 ps    0          +6.1 ps     14,985 tracks on    0 router,   39,688 um2
+                          (build of    (frozen build    (sign-off)             (sign-off)  10,015 edges        deck pass
+                          main)        OPEN, pending                                       before repair
+                                       items only)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records

@@ -15,53 +15,52 @@ ingress pins west and east, write-back pins south and event pins north.
 
 ## Targets and results
 
-Measured on the frozen layout that `make signoff` built from a clean checkout of commit 0c06a18 (release
-1.0), in that command's whole sign-off run of it (runs/11-release-1.0.rst), unless the row says otherwise.
-The figures equal those of the layouts of flows 23306da and 10413ba (runs/08-hold-and-congestion.rst,
-runs/10-release-1.0.rst). Paths that touch the SRAM macros rest on their typical-only timing views, and the
-macros' power is the limits' figure, so those slacks and the IR drop are estimates.
+Measured on the frozen layout of commit 3cae081, in its whole sign-off run (runs/12-port-mends.rst,
+verdict SIGNOFF OPEN with only the pending items open), unless the row says otherwise. Paths that touch
+the SRAM macros rest on their typical-only timing views, and the macros' power is the limits' figure, so
+those slacks, the IR drop and the power are estimates.
 
 | target | limit | measured |
 | --- | --- | --- |
-| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +14.9 ps |
-| Hold, every mode and corner | >= 0 | +6.8 ps |
+| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +22.7 ps |
+| Hold, every mode and corner | >= 0 | +6.1 ps |
 | Scan shift, `shift` | 100 MHz | timed in the same run, passes; a shift through all eight chains passes (`make own-checks`) |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files; the sdc check passes |
-| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 500 in the steady window, 488 over the whole 3840x2160 picture |
+| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 504 in the workload's steady window, 482 over the whole 3840x2160 picture; **not met** in the vertical-only windows: 466, 448 and 418 |
 | Uncontended latency | 15 cycles | 15 |
 | Port budgets | ingress 400 ps, write-back 550/500 ps, events 500 ps | slack, sdc and constrained checks pass |
-| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 55.8% after scan |
+| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.3% after scan |
 | Routing layers | signals M1 to M7 | signals on M2 to M7, grid on M1, M2, M5 to M9 |
-| SLVT share | at most 32% | 11.42% of 112,924 cells |
-| Static IR drop | 2% per rail | VDD 1.55%, VSS 1.87% |
-| Power | | 123.9 mW (estimate) |
-| Size | about 48,000 cells (ceiling 96,000) | 91,466 after synthesis, 112,924 after layout (see doc/plan.rst, Choice of `LINES`) |
-| Hold buffers | | 3,755 (13,390 before the scan reorder) |
+| SLVT share | at most 32% | 10.32% of 114,709 cells |
+| Static IR drop | 2% per rail | VDD 1.46%, VSS 1.31% |
+| Power | | 125.0 mW (estimate) |
+| Size | about 48,000 cells (ceiling 96,000) | 94,162 after synthesis, 114,709 after layout (see doc/plan.rst, Choice of `LINES`) |
+| Hold buffers | | 3,466, all from the route stage |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | SIGNOFF PASS on the late build of release 1.0 (runs/11-release-1.0.rst): setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets rerouted |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | on the new layout, judged in part only: pins, pin order and outline unchanged, 0 cells moved, 104 added, 51 removed, 175 nets rerouted, equivalence passes; no whole run yet |
 
 ## Status
 
-**The RTL after release 1.0 mends five port defects, and its new layout is being signed off.** From
-commit 3cae081 the configuration table holds a third picture until the current one is done, takes a
-returning owner's copy after any number of pictures, and filters pictures 4,096 samples wide; no format or
-stray event is lost; and a port assembles its next side while a complete one waits (runs/12-port-mends.rst).
-The vertical-only windows still reach only 466, 448 and 418 segments each 1,000 cycles against 500, so the
-`vertical_windows` run fails, and with it gatesim, coverage and mutants are open (signoff/pending). The new
-layout keeps the outline, pins and pin order: flow setup +9.5 ps, hold +5.9 ps, 114,709 cells placed; the
-late change on it adds 104 cells and removes 51, with both proofs passing. Its whole sign-off run had not
-ended at this commit. The rest of this section, and the table above, are release 1.0's.
+**The RTL after release 1.0 mends four of five port defects, and its new layout is signed off except for
+the pending items.** From commit 3cae081 the configuration table holds a third picture until the current
+one is done, takes a returning owner's copy after any number of pictures, and filters pictures 4,096
+samples wide; no format or stray event is lost; and a port assembles its next side while a complete one
+waits (runs/12-port-mends.rst). The vertical-only windows still reach only 466, 448 and 418 segments each
+1,000 cycles against 500, so the `vertical_windows` run fails, and with it gatesim, coverage and mutants
+are open (signoff/pending). On the other eleven runs alone, coverage is 99.07% of lines and 98.99% of
+branches and the mutants are caught 30 of 30 and 18 of 20.
 
-**Release 1.0 is made, from commit 0c06a18.** One `make signoff` on a clean checkout of that commit with
-an empty build folder (runs/11-release-1.0.rst, 2026-12-23, 3 hours 40 minutes, exit status 0) rebuilt
-both builds to GDS and gave SIGNOFF PASS in the whole sign-off run of each: `dbf_stitcher` (28 checks, 98
-minutes at 12 threads) setup +14.9 ps, hold +6.8 ps, IR VDD 1.55% / VSS 1.87%, 123.9 mW; the late change
-(29 checks, 97 minutes) setup +16.1 ps, hold +6.8 ps, 100 cells added, 48 removed, none moved, 188 nets
-rerouted, pins and outline unchanged. The own checks, the engine's unit test on the late change and the
-pin-order checks passed on both builds, and both hand-offs were gathered and read back with every item
-passed. Judged again with the command's release bars (`--release`), the frozen build of that clone gave
-SIGNOFF PASS with 29 checks, its figures compared with runs/signoff.csv; the late build was not judged
-with them (below). The commits after 0c06a18 change only records and documents.
+The frozen build of commit 3cae081 (flow of main's build folder, every stage made by `make` from content
+equal to that commit's) had its whole sign-off run on 2026-12-24 from 19:08 to 21:10 UTC at 12 threads:
+SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending items. The own
+checks, the pin-order checks and the engine's unit test on the late change passed on both builds. The late
+change on this layout was judged only in part (frozen, goals, equivalence, structure); its whole run did
+not fit in the session, and runs/signoff.csv still holds its release 1.0 figures. This layout was not
+built by `make signoff` from a clean checkout, and it is not a release.
+
+Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
+clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
+the release bars. Its RTL has the five defects of runs/12-port-mends.rst.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
@@ -73,18 +72,27 @@ enumeration behind the two surviving control-set mutants (`make tilings`); the p
 
 Open:
 
-- The late build of release 1.0 has not been judged with the release bars (`signoff run --release`); its
-  ordinary whole run passed, and a second run of about 100 minutes did not fit in the time left. The
-  frozen build passes them.
-- Hold buffers: 3,755 against an aim of 2,000. About 3,000 pad functional paths between gated clock
-  branches and input ports. A register tree built to a 15 ps skew goal gave more hold buffers (4,238
-  against 3,608 at the route stage, runs/11-release-1.0.rst), so the default tree was kept.
-- Global routing overflow: 8,360 tracks before repair (6,774 before the scan reorder), all horizontal
-  and with free tracks, over the vertical group's dense M6 straps, in the gap between the group and the
-  wall, and over the wall's central macros. It was not removed; detailed routing leaves no violation.
-- The design holds 91,466 cells after synthesis at `LINES` = 4, about twice the estimate of 48,000, with
-  24,576 flops, most of them in the region half-buffers and the write-back queue. Only `LINES` = 4 is
-  implemented. From unit counts, `LINES` = 2 would give about 86,700 cells at half the throughput target
+- Throughput in vertical-only work: 466, 448 and 418 segments each 1,000 cycles in the three windows
+  of the `vertical_windows` run, against 500. A port takes its next side two cycles after the last at
+  best, and a region's crossing passes hold fixed slots after its lower pass (only the right one may
+  yield for a cycle), so no schedule fills every engine slot; write-back credits also run short. A
+  one-cycle port turnaround was not tried. Coverage, mutants and gatesim stay open while the run fails.
+- The late change has no whole sign-off run on the new layout, and neither build of it has been made by
+  `make signoff` from a clean checkout.
+- Found and not mended: two stray sides of different pictures queued on one port both report the later
+  picture in `done_pic`; a port held for its format events waits while a lower-numbered port makes an
+  error every cycle (fixed priority); after a reset, a picture whose owner offered a later copy is dropped
+  by comparing that copy with the waiting picture's number, not with the latest picture taken.
+- Hold buffers: 3,466 against an aim of 2,000. In release 1.0, about 3,000 of its 3,755 were on
+  functional paths between gated clock branches and input ports. A register tree built to a 15 ps skew
+  goal gave more hold buffers (4,238 against 3,608 at the route stage, runs/11-release-1.0.rst), so the
+  default tree was kept.
+- Global routing overflow: 14,985 tracks before repair on the new layout (8,360 in release 1.0), all
+  but 16 horizontal and with free tracks, most in the gap between the vertical group and the wall. It
+  was not removed; detailed routing leaves no violation.
+- The design holds 94,162 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the estimate of 48,000, with
+  25,077 registers, most of them in the region half-buffers and the write-back queue. Only `LINES` = 4 is
+  implemented. From the unit counts of release 1.0, `LINES` = 2 would give about 86,700 cells at half the throughput target
   and `LINES` = 8 about 101,000, over the ceiling, so `LINES` stays at 4 (doc/plan.rst).
 - Layouts in which a crossing point has a horizontal span on one side only (one region of the full
   height beside stacked regions) are refused with code 3.
