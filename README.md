@@ -63,7 +63,7 @@ clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its 
 the release bars. Its RTL has the five defects of runs/12-port-mends.rst.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
-with all 17 macros; the bench with 12 runs, coverage and mutants in CI; the constraints of both modes; the
+with all 17 macros; the bench with 12 runs in CI (its coverage and mutants are open while the `vertical_windows` run fails); the constraints of both modes; the
 flow through routing, ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage, its
 own sign-off configuration and the engine's unit test on the patched copy (`make late-unit`); the tiling
 enumeration behind the two surviving control-set mutants (`make tilings`); the pin order
