@@ -71,8 +71,14 @@ dict for {name places} [net_pins] {
 }
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route in detail, signals on M2 to M7
+proc route_in_detail {} {
+    global report_dir
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+route_in_detail
 
 # Route the nets of any violation left again from scratch
 # An incremental detailed route on this crowded layout can stop with a few shorts between nets that it did
@@ -109,8 +115,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-        -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_in_detail
 }
 
 # Fill again and write the hand-off files

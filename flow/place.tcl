@@ -6,11 +6,14 @@ source flow/setup.tcl
 # The cells fill only about a third of the free rows, and spreading them leaves the pin channels room to route.
 set density 0.55
 
-# Keep the write-back register by its pins
-# Placed freely, part of it went up to 215 um west of its wb_data pins, whose budget leaves 450 ps inside the
-# block, and a register-to-pin path then missed setup by 219 ps on the extracted wires. A region along the
-# south edge under the write-back pins holds it there.
+# Place for wire length and timing
+# The first placement only gives the scan stitch its flop places, and the place stage starts again from the
+# stitched design.
 if {$stage eq "place_global"} {
+    # Keep the write-back register by its pins
+    # Placed freely, part of it went up to 215 um west of its wb_data pins, whose budget leaves 450 ps
+    # inside the block, and a register-to-pin path then missed setup by 219 ps on the extracted wires. A
+    # region along the south edge under the write-back pins holds it there.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -23,12 +26,8 @@ if {$stage eq "place_global"} {
         }
     }
     puts "place: [llength [$group getInsts]] write-back register flops in their region"
-}
 
-# Place for wire length and timing
-# The first placement only gives the scan stitch its flop places, and the place stage starts again from the
-# stitched design.
-if {$stage eq "place_global"} {
+    # Place the first time
     global_placement -timing_driven -density $density
     save_stage
     exit
