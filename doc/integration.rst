@@ -119,8 +119,8 @@ corner the registers' clock arrives 184.4 to 221.6 ps after the pin (mean 199.9 
 the macros' 118.4 to 136.5 ps, a lead of about 75 ps. These are the project's clock check (``make
 check-clock``, derates off) on that layout (record *Five port defects mended, and the new layout*). The
 hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at each corner.
-Balance your tree to that delay, so that the
-neighbouring cores' and write buffer's registers see the edge that the budgets assume.
+Balance your tree to that delay, so that the neighbouring cores' and write buffer's registers see the edge
+that the budgets assume.
 
 Reset
 -----
@@ -217,8 +217,8 @@ The block's grid rises to M8 and M9, which carry the chip's power in straps 1.6 
 each supply, and the analysis feeds it from the chip's bumps at 84 VDD and 72 VSS points on those straps.
 Signals use M2 to M7, so no chip signal can be routed over the block. The static IR limit of 2% per rail is
 the block's own share, and the drop from the package down to the bumps must be budgeted at chip level.
-The layout of commit 3cae081 drops 1.46% on VDD and 1.31% on VSS for 125.0 mW in its sign-off run. These figures rest on the macros'
-stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
+The layout of commit 3cae081 drops 1.46% on VDD and 1.31% on VSS for 125.0 mW in its sign-off run. These
+figures rest on the macros' stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
 whose views are typical only.
 
 Keep-outs and halos

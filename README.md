@@ -45,10 +45,8 @@ those slacks, the IR drop and the power are estimates.
 the pending items.** From commit 3cae081 the configuration table holds a third picture until the current
 one is done, takes a returning owner's copy after any number of pictures, and filters pictures 4,096
 samples wide; no format or stray event is lost; and a port assembles its next side while a complete one
-waits (runs/12-port-mends.rst). The vertical-only windows still reach only 466, 448 and 418 segments each
-1,000 cycles against 500, so the `vertical_windows` run fails, and with it gatesim, coverage and mutants
-are open (signoff/pending). On the other eleven runs alone, coverage is 99.07% of lines and 98.99% of
-branches and the mutants are caught 30 of 30 and 18 of 20.
+waits (runs/12-port-mends.rst). Vertical-only work still misses the throughput target, so the
+`vertical_windows` run fails (first open item below).
 
 The frozen build of commit 3cae081 (flow of main's build folder, every stage made by `make` from content
 equal to that commit's) had its whole sign-off run on 2026-12-24 from 19:08 to 21:10 UTC at 12 threads:
@@ -63,8 +61,8 @@ clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its 
 the release bars. Its RTL has the five defects of runs/12-port-mends.rst.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
-with all 17 macros; the bench with 12 runs in CI (its coverage and mutants are open while the `vertical_windows` run fails); the constraints of both modes; the
-flow through routing, ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage, its
+with all 17 macros; the bench with 12 runs in CI (its coverage and mutants are open while the
+`vertical_windows` run fails); the constraints of both modes; the flow through routing, ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage, its
 own sign-off configuration and the engine's unit test on the patched copy (`make late-unit`); the tiling
 enumeration behind the two surviving control-set mutants (`make tilings`); the pin order
 (doc/pin_order.rst, checked against each build); the hand-off gathering and its read-back check
@@ -76,7 +74,9 @@ Open:
   of the `vertical_windows` run, against 500. A port takes its next side two cycles after the last at
   best, and a region's crossing passes hold fixed slots after its lower pass (only the right one may
   yield for a cycle), so no schedule fills every engine slot; write-back credits also run short. A
-  one-cycle port turnaround was not tried. Coverage, mutants and gatesim stay open while the run fails.
+  one-cycle port turnaround was not tried. Coverage, mutants and gatesim stay open while the run fails
+  (signoff/pending); on the other eleven runs alone, coverage is 99.07% of lines and 98.99% of branches,
+  and the mutants are caught 30 of 30 and 18 of 20.
 - The late change has no whole sign-off run on the new layout, and neither build of it has been made by
   `make signoff` from a clean checkout.
 - Found and not mended: two stray sides of different pictures queued on one port both report the later
@@ -90,10 +90,11 @@ Open:
 - Global routing overflow: 14,985 tracks before repair on the new layout (8,360 in release 1.0), all
   but 16 horizontal and with free tracks, most in the gap between the vertical group and the wall. It
   was not removed; detailed routing leaves no violation.
-- The design holds 94,162 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the estimate of 48,000, with
-  25,077 registers, most of them in the region half-buffers and the write-back queue. Only `LINES` = 4 is
-  implemented. From the unit counts of release 1.0, `LINES` = 2 would give about 86,700 cells at half the throughput target
-  and `LINES` = 8 about 101,000, over the ceiling, so `LINES` stays at 4 (doc/plan.rst).
+- The design holds 94,162 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
+  estimate of 48,000, with 25,077 registers, most of them in the region half-buffers and the write-back
+  queue. Only `LINES` = 4 is implemented. From the unit counts of release 1.0, `LINES` = 2 would give
+  about 86,700 cells at half the throughput target and `LINES` = 8 about 101,000, over the ceiling, so
+  `LINES` stays at 4 (doc/plan.rst).
 - Layouts in which a crossing point has a horizontal span on one side only (one region of the full
   height beside stacked regions) are refused with code 3.
 - After a format error the core must send the broken packet again before the next packet of that
