@@ -19,13 +19,17 @@ Its frozen build, on the same outline, pins and pin order, had a whole sign-off 
 OPEN: 24 checks passed, and open are only bench, coverage, mutants and gatesim, because the vertical-window
 run fails. Setup slack +22.7 ps, hold +6.1 ps, IR drop 1.46% on VDD and 1.31% on VSS, 125.0 mW (estimates
 on the macros' typical views and stated power). The late change on it keeps pins, pin order and outline,
-moves no cell, adds 104 and removes 51, and passes both equivalence proofs, but has no whole run yet.
-Neither build has been made by ``make signoff`` from a clean checkout.
+moves no cell, adds 104 and removes 51, passes both equivalence proofs, and had a whole sign-off run with
+verdict SIGNOFF OPEN: 25 checks passed, and open are only the same pending items (setup +22.8 ps, hold
++6.1 ps). Neither build has been made by ``make signoff`` from a clean checkout.
 
-Found and not mended: two stray sides of different pictures queued on one port both report the later
-picture in ``done_pic``; a port held for its format events waits while a lower-numbered port makes an
-error every cycle; after a reset, a picture whose owner offered a later copy is dropped by comparing that
-copy with the waiting picture's number, not with the latest picture taken.
+Found and mended only in a staged patch, which no layout of has closed yet (record *Event and order mends
+staged, their layouts, and the vertical windows measured*): two stray sides of different pictures queued on
+one port both report the later picture in ``done_pic``; a port held for its format events waits while
+lower-numbered ports keep making errors; after a reset, a picture whose owner offered a copy seven above the
+latest picture taken waits for good, because the offer is compared with the waiting picture's number. Also
+open: events leave by kind (configuration errors, the ports' format and stray events, then span and picture
+events), not strictly in the order made.
 
 Release 1.0
 -----------

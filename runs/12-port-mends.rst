@@ -102,6 +102,9 @@ Found on the way and not mended
 * The workload's whole-picture figure fell from 488 to 482 segments each 1,000 cycles (its steady window
   rose from 500 to 504). A port now holds up to five beats before its configuration, the bench's limit.
 
+The first three are mended and tested in a staged patch that is not yet laid out (record *Event and order
+mends staged, their layouts, and the vertical windows measured*).
+
 The layout
 ----------
 
@@ -195,5 +198,28 @@ summary being this run (verdict SIGNOFF OPEN); its manifest names commit 871c0b2
 because the layout stages ran before their flow changes were committed (their content equals 3cae081's).
 The late build's read-back failed on ``signoff_summary`` alone, since it has no whole run.
 
-Not done: the late build's whole run (about 100 minutes more did not fit in the session), and a ``make
-signoff`` of these builds from a clean checkout.
+The late build's whole run (``signoff run signoff/dbf_stitcher_late.toml -j 8 --record``) followed in the
+next session, on main's build folder at commit 2ec1a68 (whose RTL, flow and late patches have the content
+of 3cae081's, so the layout is the one above), from 22:26:37 to 00:37:11 UTC:
+
+::
+
+    PASS  frozen       3 of 3 items passed, 600 s
+    PASS  slack        36 of 36 items passed, 2381 s
+    PASS  sdc          22 of 22 items passed, 7114 s
+    PASS  ir           2 of 2 items passed, 7173 s
+    PASS  routing      5 of 5 items passed, 7814 s
+    PASS  goals        4 of 4 items passed, 0 s
+    goals cells_moved 0 (at most 3441), bench_segments_per_kcycle 504 (at least 500), die_area_um2 67815
+    slack setup/func/SS 0.022812 ns, u_engine.g_luma[2].u_luma_filter.e3_delta[1]$_DFF_P_/QN to u_engine.e4_p[92]$_DFF_P_/D
+    ir drop/VDD 1.4557 % (at most 2), ir drop/VSS 1.3081 % (at most 2)
+    SIGNOFF OPEN dbf_stitcher_late (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack +22.8 ps, hold +6.1 ps, 125.0 mW, the same IR drop as the frozen build (estimates, as above).
+``frozen`` found no change to pins, pin order or outline, and no cell moved. The open checks are the pending
+items alone, as in the frozen build's run. ``--record`` wrote the late build's figures to runs/signoff.csv.
+``make handoff-gather`` then read back both hand-offs: PASS for each, the late build's sign-off summary now
+being this run.
+
+Not done: a ``make signoff`` of these builds from a clean checkout.

@@ -55,6 +55,13 @@ Port mends                3cae081      sign-off         +22.7 ps    0          +
                           (build of    (frozen build    (sign-off)             (sign-off)  10,015 edges        deck pass
                           main)        OPEN, pending                                       before repair
                                        items only)
+Port mends, late change   2ec1a68      sign-off         +22.8 ps    0          +6.1 ps     --                  0 router,   --
+                          (layout of   (late build      (sign-off)             (sign-off)                      deck pass
+                          3cae081)     OPEN, pending
+                                       items only)
+Event mends, five         (staged      ECO at best      -70.1 ps    --         +6.0 ps     23,598 tracks on    0 router    --
+layouts                   patch on     (setup missed    (flow,                 (flow)      10,159 edges        with P4's
+                          2ec1a68)     in all)          after ECO)                         (unchanged flow)    region
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -72,3 +79,4 @@ Records
 * `Release 1.0 run from a clean checkout <10-release-1.0.rst>`_
 * `Release 1.0: one make signoff from a clean checkout <11-release-1.0.rst>`_
 * `Five port defects mended, and the new layout <12-port-mends.rst>`_
+* `Event and order mends staged, their layouts, and the vertical windows measured <13-staged-mends.rst>`_

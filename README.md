@@ -37,7 +37,7 @@ those slacks, the IR drop and the power are estimates.
 | Size | about 48,000 cells (ceiling 96,000) | 94,162 after synthesis, 114,709 after layout (see doc/plan.rst, Choice of `LINES`) |
 | Hold buffers | | 3,466, all from the route stage |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | on the new layout, judged in part only: pins, pin order and outline unchanged, 0 cells moved, 104 added, 51 removed, 175 nets rerouted, equivalence passes; no whole run yet |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (commit 2ec1a68, layout of 3cae081): SIGNOFF OPEN, 25 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 104 added, 51 removed; setup +22.8 ps, hold +6.1 ps |
 
 ## Status
 
@@ -50,11 +50,16 @@ waits (runs/12-port-mends.rst). Vertical-only work still misses the throughput t
 
 The frozen build of commit 3cae081 (flow of main's build folder, every stage made by `make` from content
 equal to that commit's) had its whole sign-off run on 2026-12-24 from 19:08 to 21:10 UTC at 12 threads:
-SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending items. The own
-checks, the pin-order checks and the engine's unit test on the late change passed on both builds. The late
-change on this layout was judged only in part (frozen, goals, equivalence, structure); its whole run did
-not fit in the session, and runs/signoff.csv still holds its release 1.0 figures. This layout was not
-built by `make signoff` from a clean checkout, and it is not a release.
+SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending items. The late
+change on the same layout had its whole run at commit 2ec1a68 (same RTL, flow and patches) from 22:26 UTC on
+2026-12-24 to 00:37 UTC on 2026-12-25 at 8 threads: SIGNOFF OPEN, 25 checks passed, open only the same pending items, no cell moved.
+The own checks, the pin-order checks and the engine's unit test on the late change passed on both builds,
+and both hand-offs read back PASS. This layout was not built by `make signoff` from a clean checkout, and it
+is not a release.
+
+Three more defects at the ports are mended and tested in `staged/event_mends.patch`, which is not applied:
+none of five flow runs of the patched RTL closed, so the main line keeps the RTL that has a signed-off
+layout (runs/13-staged-mends.rst).
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
 clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
@@ -73,16 +78,22 @@ Open:
 - Throughput in vertical-only work: 466, 448 and 418 segments each 1,000 cycles in the three windows
   of the `vertical_windows` run, against 500. A port takes its next side two cycles after the last at
   best, and a region's crossing passes hold fixed slots after its lower pass (only the right one may
-  yield for a cycle), so no schedule fills every engine slot; write-back credits also run short. A
-  one-cycle port turnaround was not tried. Coverage, mutants and gatesim stay open while the run fails
+  yield for a cycle), so no schedule fills every engine slot; write-back credits also run short. In
+  the four-column window the vertical group's single write register is busy in nearly every cycle, and
+  with 22 credits the windows gave 448, 482 and 418 (runs/13-staged-mends.rst). A one-cycle port
+  turnaround and queued crossing passes were not tried. Coverage, mutants and gatesim stay open while the run fails
   (signoff/pending); on the other eleven runs alone, coverage is 99.07% of lines and 98.99% of branches,
   and the mutants are caught 30 of 30 and 18 of 20.
-- The late change has no whole sign-off run on the new layout, and neither build of it has been made by
-  `make signoff` from a clean checkout.
-- Found and not mended: two stray sides of different pictures queued on one port both report the later
-  picture in `done_pic`; a port held for its format events waits while a lower-numbered port makes an
-  error every cycle (fixed priority); after a reset, a picture whose owner offered a later copy is dropped
-  by comparing that copy with the waiting picture's number, not with the latest picture taken.
+- Neither build of the new layout has been made by `make signoff` from a clean checkout.
+- Found, mended only in `staged/event_mends.patch` (not laid out): two stray sides of different pictures
+  queued on one port both report the later picture in `done_pic`; a port held for its format events waits
+  while lower-numbered ports keep making errors (fixed priority); after a reset, a picture whose owner
+  offered a later copy is dropped only when that copy is later than the waiting picture's number, not the
+  latest picture taken, so a copy seven above the latest leaves it waiting for good. Five flow runs of the
+  patched RTL did not close (the best missed setup by 70 ps) (runs/13-staged-mends.rst): the floorplan closes only narrowly.
+- Events leave by kind (configuration errors, then the ports' format and stray events, then span and
+  picture events), not strictly in the order made as the Stitcher interface says; events of one port and
+  kind keep their order.
 - Hold buffers: 3,466 against an aim of 2,000. In release 1.0, about 3,000 of its 3,755 were on
   functional paths between gated clock branches and input ports. A register tree built to a 15 ps skew
   goal gave more hold buffers (4,238 against 3,608 at the route stage, runs/11-release-1.0.rst), so the
