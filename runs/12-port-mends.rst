@@ -222,4 +222,16 @@ items alone, as in the frozen build's run. ``--record`` wrote the late build's f
 ``make handoff-gather`` then read back both hand-offs: PASS for each, the late build's sign-off summary now
 being this run.
 
-Not done: a ``make signoff`` of these builds from a clean checkout.
+Reproduction from a clean clone
+-------------------------------
+
+A clean clone of commit a4bc0fc (the same RTL, flow and late patches as 3cae081) with an empty build folder
+ran ``make eco late`` (12 minutes 53 seconds at the flow's 4 threads) and then ``make views image late-views
+late-image``. Every file compared had the same sha256 as in main's build folder, on which both whole runs
+were made: for the frozen build the synthesized netlist, ``place_global.def``, ``route.def``, ``final.def``,
+``final.gds``, ``final.spef``, both Liberty views, the LEF abstract and both modes' written constraints; for
+the late build ``final.def``, ``final.gds``, ``final.spef``, ``final.v`` and the same views. Its ECO stage
+found nothing to repair (setup +9.5 ps, hold +5.9 ps on the flow's extraction), and the late change
+routed 116 nets again (setup +9.4 ps). The whole sign-off runs were not repeated on the clone, so this is
+not a ``make signoff`` from a clean checkout; it shows that ``make`` rebuilds the files that those runs
+judged.

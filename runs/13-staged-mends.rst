@@ -56,7 +56,8 @@ completes its tile buffer (boundary_tracker.sv line 427). The test ``tile_record
 wide_picture) builds that order in 3x2 tiles: point A has its four crossing records and point B its two
 upper ones when core 3's side of the head segment at B comes second. With the mutant written into a copy of
 the RTL, the crossing control's assertion stopped the run (tile buffer 1 completed before its four
-records); on the mended RTL the test passes. The two control survivors are the ones that ``make tilings``
+records); on the mended RTL the test passes. The side run repeated with the test gave all mutants 30 of
+30, control mutants 18 of 20 and the same coverage. The two control survivors are the ones that ``make tilings``
 covers; the configuration table's point search moved by five lines, and ``make tilings`` with the new line
 numbers passed.
 

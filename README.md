@@ -54,8 +54,8 @@ SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, 
 change on the same layout had its whole run at commit 2ec1a68 (same RTL, flow and patches) from 22:26 UTC on
 2026-12-24 to 00:37 UTC on 2026-12-25 at 8 threads: SIGNOFF OPEN, 25 checks passed, open only the same pending items, no cell moved.
 The own checks, the pin-order checks and the engine's unit test on the late change passed on both builds,
-and both hand-offs read back PASS. This layout was not built by `make signoff` from a clean checkout, and it
-is not a release.
+and both hand-offs read back PASS. A clean clone rebuilt both builds to the same files; no `make signoff`
+from a clean checkout was run, and this is not a release.
 
 Three more defects at the ports are mended and tested in `staged/event_mends.patch`, which is not applied:
 none of five flow runs of the patched RTL closed, so the main line keeps the RTL that has a signed-off
@@ -84,7 +84,9 @@ Open:
   turnaround and queued crossing passes were not tried. Coverage, mutants and gatesim stay open while the run fails
   (signoff/pending); on the other eleven runs alone, coverage is 99.07% of lines and 98.99% of branches,
   and the mutants are caught 30 of 30 and 18 of 20.
-- Neither build of the new layout has been made by `make signoff` from a clean checkout.
+- Neither build of the new layout has been made by `make signoff` from a clean checkout. A clean clone of
+  a4bc0fc rebuilt both builds and their views with `make` to the same files, byte for byte, as the ones
+  both whole runs judged (runs/12-port-mends.rst); the whole runs were not repeated there.
 - Found, mended only in `staged/event_mends.patch` (not laid out): two stray sides of different pictures
   queued on one port both report the later picture in `done_pic`; a port held for its format events waits
   while lower-numbered ports keep making errors (fixed priority); after a reset, a picture whose owner
