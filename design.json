@@ -59,10 +59,10 @@
       "+test=two_pictures+third_picture",
       "+test=refused",
       "+test=corner_order",
-      "+test=qp_offsets+bypass",
-      "+test=reset+returning_owner",
-      "+test=slices_tiles+wide_picture",
-      "+test=last_beat_hold+format_errors",
+      "+test=qp_offsets+bypass+span_order",
+      "+test=reset+returning_owner+skipped_picture",
+      "+test=slices_tiles+wide_picture+tile_record_order",
+      "+test=last_beat_hold+format_errors+event_order+stray_pictures",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

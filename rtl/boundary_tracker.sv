@@ -95,6 +95,8 @@ module boundary_tracker
   logic [3:0] discard_valid;
   logic [3:0][3:0] discard_pic;
   logic [1:0] retire;
+  logic [1:0] entry_busy;
+  logic config_error_made;
   logic config_error_valid;
   logic [3:0] config_error_code;
   logic [3:0] config_error_pic;
@@ -108,10 +110,12 @@ module boundary_tracker
     .config_data(config_data),
     .config_take(config_take),
     .retire(retire),
+    .entry_busy(entry_busy),
     .pictures(pictures),
     .current(current),
     .discard_valid(discard_valid),
     .discard_pic(discard_pic),
+    .error_made(config_error_made),
     .error_valid(config_error_valid),
     .error_code(config_error_code),
     .error_pic(config_error_pic),
@@ -691,7 +695,7 @@ module boundary_tracker
   end
 
   // Take the sides that were served or dropped
-  // A stray side waits in its assembler while its port's stray count is full, because events cannot be refused.
+  // A stray side waits in its assembler while its port's stray queue is full, because events cannot be refused.
   logic [3:0] stray;
   logic [3:0][1:0] stray_count;
 
@@ -1062,9 +1066,6 @@ module boundary_tracker
   logic span_event;
   logic span_event_entry;
   logic [2:0] span_event_span;
-  /* verilator lint_off UNUSEDSIGNAL */
-  span_t span_event_value;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     span_event = 1'b0;
@@ -1077,13 +1078,85 @@ module boundary_tracker
         span_event_span = 3'(i % MAX_SPANS);
       end
     end
-    span_event_value = pictures[span_event_entry].spans[span_event_span];
   end
 
-  // Events, one a cycle
+  // Events in the order made
+  // Each source pushes a token into one queue in the cycle that it makes an event, and the head token's event
+  // leaves, one a cycle. A token names its source; the event's fields are read when it leaves: a port's format
+  // event has none, its stray events' pictures wait in the port's stray queue, configuration errors in the
+  // configuration table's own queue, and span events in the picture table. A picture's done event is made
+  // only once its span events have left, and retires the entry then, so no entry is freed under a waiting
+  // token; a dropped entry is not taken again while its span tokens wait.
+  // Every source is bounded: four format events of a port close its ready and at most three more arrive, a
+  // stray side waits while three of its port's stray events wait, the configuration table holds four errors,
+  // and two pictures hold ten spans. That makes at most 56 tokens.
+  localparam int EVENT_DEPTH = 64;
+  localparam int EVENT_LANES = 7;
+  localparam logic [1:0] TOKEN_PORT = 2'd0;
+  localparam logic [1:0] TOKEN_CONFIG = 2'd1;
+  localparam logic [1:0] TOKEN_SPAN = 2'd2;
+  localparam logic [1:0] TOKEN_PICTURE = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] source;
+    logic [3:0] value;
+  } event_token_t;
+
+  event_token_t [EVENT_DEPTH-1:0] event_tokens;
+  logic [5:0] event_head;
+  logic [5:0] event_tail;
+  logic [6:0] event_count;
+  event_token_t [EVENT_LANES-1:0] lane_token;
+  logic [EVENT_LANES-1:0] lane_push;
+  logic [EVENT_LANES-1:0][2:0] lane_rank;
+  logic [2:0] push_count;
   logic [3:0][2:0] format_count;
-  logic [3:0][3:0] stray_pic;
+  logic [3:0][3:0][3:0] stray_pics;
+  logic [3:0][1:0] stray_head;
+  logic [3:0][1:0] stray_tail;
+  logic [1:0][2:0] span_tokens;
+  logic picture_event;
+  logic picture_event_entry;
+  logic [1:0][MAX_SPANS-1:0] span_sent;
+
+  // Gather the events made this cycle
+  always_comb begin
+    picture_event = 1'b0;
+    picture_event_entry = current;
+    if (picture_done[current] & (span_tokens[current] == 3'd0)) begin
+      picture_event = 1'b1;
+    end else if (picture_done[~current] & single_region[~current]) begin
+      picture_event = 1'b1;
+      picture_event_entry = ~current;
+    end
+
+    lane_push[0] = config_error_made;
+    lane_token[0] = '{source: TOKEN_CONFIG, value: 4'd0};
+    for (int q = 0; q < 4; q++) begin
+      lane_push[1 + q] = format_error[q] | stray[q];
+      lane_token[1 + q] = '{source: TOKEN_PORT, value: {format_error[q], stray[q], 2'(q)}};
+    end
+    lane_push[5] = span_event;
+    lane_token[5] = '{source: TOKEN_SPAN, value: {span_event_entry, span_event_span}};
+    lane_push[6] = picture_event;
+    lane_token[6] = '{source: TOKEN_PICTURE, value: pictures[picture_event_entry].pic};
+
+    push_count = 3'd0;
+    for (int l = 0; l < EVENT_LANES; l++) begin
+      lane_rank[l] = push_count;
+      push_count = push_count + {2'b0, lane_push[l]};
+    end
+
+    span_sent = '0;
+    span_sent[span_event_entry][span_event_span] = span_event;
+    retire = 2'b00;
+    retire[picture_event_entry] = picture_event;
+  end
+
+  // Read the head token's event
+  event_token_t head;
   logic event_valid;
+  logic event_pop;
   logic [1:0] event_kind;
   logic [3:0] event_code;
   logic [3:0] event_pic;
@@ -1091,11 +1164,15 @@ module boundary_tracker
   logic [9:0] event_y;
   logic [3:0] format_sent;
   logic [3:0] stray_sent;
-  logic [1:0][MAX_SPANS-1:0] span_sent;
-  logic [1:0] picture_sent;
+  logic [1:0] span_left;
+  /* verilator lint_off UNUSEDSIGNAL */
+  span_t head_span;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    event_valid = 1'b0;
+    head = event_tokens[event_head];
+    event_valid = event_count != 7'd0;
+    event_pop = event_valid;
     event_kind = EVENT_ERROR;
     event_code = 4'd0;
     event_pic = 4'd0;
@@ -1104,80 +1181,103 @@ module boundary_tracker
     config_error_take = 1'b0;
     format_sent = 4'b0000;
     stray_sent = 4'b0000;
-    span_sent = '0;
-    picture_sent = 2'b00;
-    retire = 2'b00;
-    if (config_error_valid) begin
-      event_valid = 1'b1;
-      event_code = config_error_code;
-      event_pic = config_error_pic;
-      event_x = {8'd0, config_error_port};
-      config_error_take = 1'b1;
-    end else begin
-      for (int q = 3; q >= 0; q--) begin
-        if (format_count[q] != 3'd0) begin
-          event_valid = 1'b1;
+    span_left = 2'b00;
+    head_span = pictures[head.value[3]].spans[head.value[2:0]];
+    case (head.source)
+      TOKEN_PORT: begin
+        event_x = {8'd0, head.value[1:0]};
+        if (head.value[3]) begin
           event_code = ERROR_FORMAT;
-          event_x = 10'(q);
-          format_sent = 4'b0001 << q;
+          format_sent[head.value[1:0]] = event_valid;
+          event_pop = event_valid & ~head.value[2];
+        end else begin
+          event_code = ERROR_STRAY;
+          event_pic = stray_pics[head.value[1:0]][stray_head[head.value[1:0]]];
+          stray_sent[head.value[1:0]] = event_valid;
         end
       end
-      if (~event_valid) begin
-        for (int q = 3; q >= 0; q--) begin
-          if (stray_count[q] != 2'd0) begin
-            event_valid = 1'b1;
-            event_code = ERROR_STRAY;
-            event_pic = stray_pic[q];
-            event_x = 10'(q);
-            stray_sent = 4'b0001 << q;
-          end
-        end
+      TOKEN_CONFIG: begin
+        event_code = config_error_code;
+        event_pic = config_error_pic;
+        event_x = {8'd0, config_error_port};
+        config_error_take = event_valid;
       end
-      if (~event_valid & span_event) begin
-        event_valid = 1'b1;
-        event_kind = span_event_value.dir ? EVENT_HSPAN : EVENT_VSPAN;
-        event_pic = pictures[span_event_entry].pic;
-        event_x = span_event_value.dir ? span_event_value.start : span_event_value.pos;
-        event_y = span_event_value.dir ? span_event_value.pos : span_event_value.start;
-        span_sent[span_event_entry][span_event_span] = 1'b1;
+      TOKEN_SPAN: begin
+        event_kind = head_span.dir ? EVENT_HSPAN : EVENT_VSPAN;
+        event_pic = pictures[head.value[3]].pic;
+        event_x = head_span.dir ? head_span.start : head_span.pos;
+        event_y = head_span.dir ? head_span.pos : head_span.start;
+        span_left[head.value[3]] = event_valid;
       end
-      if (~event_valid & picture_done[current]) begin
-        event_valid = 1'b1;
+      default: begin
         event_kind = EVENT_PICTURE;
-        event_pic = pictures[current].pic;
-        picture_sent[current] = 1'b1;
-        retire[current] = 1'b1;
+        event_pic = head.value;
       end
-      // A picture of one region is done once its configuration is complete, even ahead of the current one
-      if (~event_valid & picture_done[~current] & single_region[~current]) begin
-        event_valid = 1'b1;
-        event_kind = EVENT_PICTURE;
-        event_pic = pictures[~current].pic;
-        picture_sent[~current] = 1'b1;
-        retire[~current] = 1'b1;
+    endcase
+  end
+
+  // Queue the tokens
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_head <= 6'd0;
+      event_tail <= 6'd0;
+      event_count <= 7'd0;
+    end else begin
+      event_head <= event_head + {5'd0, event_pop};
+      event_tail <= event_tail + {3'd0, push_count};
+      event_count <= event_count + {4'd0, push_count} - {6'd0, event_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_valid & ~event_pop) begin
+      event_tokens[event_head].value[3] <= 1'b0;
+    end
+    for (int l = 0; l < EVENT_LANES; l++) begin
+      if (lane_push[l]) begin
+        event_tokens[event_tail + {3'd0, lane_rank[l]}] <= lane_token[l];
+      end
+    end
+  end
+
+  // Count each port's format events and queue its stray pictures
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      format_count <= '0;
+      stray_count <= '0;
+      stray_head <= '0;
+      stray_tail <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        format_count[q] <= format_count[q] + {2'd0, format_error[q]} - {2'd0, format_sent[q]};
+        stray_count[q] <= stray_count[q] + {1'b0, stray[q]} - {1'b0, stray_sent[q]};
+        stray_head[q] <= stray_head[q] + {1'b0, stray_sent[q]};
+        stray_tail[q] <= stray_tail[q] + {1'b0, stray[q]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      format_count <= '0;
-      stray_count <= '0;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (format_error[q] & ~format_sent[q]) begin
-          format_count[q] <= format_count[q] + 3'd1;
-        end else if (~format_error[q] & format_sent[q]) begin
-          format_count[q] <= format_count[q] - 3'd1;
-        end
-        if (stray[q] & ~stray_sent[q]) begin
-          stray_count[q] <= stray_count[q] + 2'd1;
-        end else if (~stray[q] & stray_sent[q]) begin
-          stray_count[q] <= stray_count[q] - 2'd1;
-        end
+    for (int q = 0; q < 4; q++) begin
+      if (stray[q]) begin
+        stray_pics[q][stray_tail[q]] <= side_record[q].pic;
       end
     end
   end
+
+  // Count the span tokens of each entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      span_tokens <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        span_tokens[e] <= span_tokens[e] + {2'd0, span_event & (span_event_entry == 1'(e))} - {2'd0, span_left[e]};
+      end
+    end
+  end
+
+  assign entry_busy[0] = span_tokens[0] != 3'd0;
+  assign entry_busy[1] = span_tokens[1] != 3'd0;
 
   // Hold a port from four queued format events
   // Events have no back-pressure, so a port's ready closes once four of its format events wait. Ready is registered,
@@ -1190,21 +1290,13 @@ module boundary_tracker
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (stray[q]) begin
-        stray_pic[q] <= side_record[q].pic;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (~active[e]) begin
         span_reported[e] <= '0;
         picture_reported[e] <= 1'b0;
       end else begin
         span_reported[e] <= span_reported[e] | span_sent[e];
-        picture_reported[e] <= picture_reported[e] | picture_sent[e];
+        picture_reported[e] <= picture_reported[e] | retire[e];
       end
     end
   end
@@ -1247,6 +1339,16 @@ module boundary_tracker
       for (int q = 0; q < 4; q++) begin
         assert (~(format_error[q] & ~format_sent[q] & (format_count[q] == 3'd7)))
           else $error("format event count of port %0d overflows", q);
+      end
+      assert ({1'b0, event_count} + {5'd0, push_count} <= 8'(EVENT_DEPTH) + {7'd0, event_pop})
+        else $error("event queue overflows");
+      assert (~(event_valid & (head.source == TOKEN_CONFIG) & ~config_error_valid))
+        else $error("configuration error token without its error");
+      assert (~(event_valid & (head.source == TOKEN_PORT) & ~head.value[3] & (stray_count[head.value[1:0]] == 2'd0)))
+        else $error("stray token without its picture");
+      for (int e = 0; e < 2; e++) begin
+        assert (~(retire[e] & (span_tokens[e] != 3'd0)))
+          else $error("picture %0d retired while its span events wait", e);
       end
     end
   end

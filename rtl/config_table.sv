@@ -9,10 +9,12 @@ module config_table
   input  config_t [3:0] config_data,
   output logic [3:0] config_take,
   input  logic [1:0] retire,
+  input  logic [1:0] entry_busy,
   output picture_t [1:0] pictures,
   output logic current,
   output logic [3:0] discard_valid,
   output logic [3:0][3:0] discard_pic,
+  output logic error_made,
   output logic error_valid,
   output logic [3:0] error_code,
   output logic [3:0] error_pic,
@@ -195,20 +197,26 @@ module config_table
     end
     match_entry = match_valid[1];
 
-    // Admit a picture only beside the latest one taken, so that the two entries hold consecutive numbers. A
-    // one-region picture retires at once and can leave the current picture alone in the table behind it.
-    table_room = ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE))
-                 | ((pictures[~current].state == PICTURE_FREE) & (pictures[current].pic == latest_pic));
-    in_sequence = ~sequence_valid | (take_pic == latest_pic + 4'd1);
-    stale = sequence_valid & ~later(take_pic, latest_pic);
     if ((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE)) begin
       free_entry = current;
     end else begin
       free_entry = pictures[1].state == PICTURE_FREE;
     end
+
+    // Admit a picture only beside the latest one taken, so that the two entries hold consecutive numbers. A
+    // one-region picture retires at once and can leave the current picture alone in the table behind it. An
+    // entry whose span events still wait to leave is not taken again.
+    table_room = (((pictures[0].state == PICTURE_FREE) & (pictures[1].state == PICTURE_FREE))
+                  | ((pictures[~current].state == PICTURE_FREE) & (pictures[current].pic == latest_pic)))
+                 & ~entry_busy[free_entry];
+    in_sequence = ~sequence_valid | (take_pic == latest_pic + 4'd1);
+    stale = sequence_valid & ~later(take_pic, latest_pic);
   end
 
-  // Note ports that offer a later picture's copy, which may be held until this picture is done
+  // Note ports that offer a later picture's copy, which may be held until this picture is done. Numbers are
+  // told apart from the latest picture taken, as in taking: the table holds that picture and at most the one
+  // before it, so a copy is later than an entry when it is later than the latest picture, or is the latest
+  // picture and the entry is not.
   logic [1:0][3:0] offer_later;
 
   always_ff @(posedge clk) begin
@@ -217,7 +225,9 @@ module config_table
     end else begin
       for (int e = 0; e < 2; e++) begin
         for (int q = 0; q < 4; q++) begin
-          offer_later[e][q] <= config_valid[q] & later(config_data[q].pic, pictures[e].pic);
+          offer_later[e][q] <= config_valid[q] & (later(config_data[q].pic, latest_pic)
+                                                  | ((config_data[q].pic == latest_pic)
+                                                     & (pictures[e].pic != latest_pic)));
         end
       end
     end
@@ -794,6 +804,7 @@ module config_table
     end
   end
 
+  assign error_made = error_push;
   assign error_valid = error_count != 3'd0;
   assign error_code = errors[0].code;
   assign error_pic = errors[0].pic;

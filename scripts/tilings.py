@@ -15,25 +15,25 @@ BENCH = REPO / 'scripts' / 'tilings_tb.sv'
 UNITS = 7
 MAX_REGIONS = 4
 
-# The two survivors of the mutation check (numbers 100 and 104 of its control draw), each in its own loop pass
+# The two survivors of the mutation check (numbers 100 and 105 of its control draw), each in its own loop pass
 # (region slot 1, crossing point 1), then the mutations beside them that the same argument covers. Each is a sed
 # command on one line of rtl/config_table.sv.
 SURVIVORS = [
-    ('x0_nonzero_inverted_slot1', r"119s/(r\[i\]\.x0 != 10'd0)/"
+    ('x0_nonzero_inverted_slot1', r"121s/(r\[i\]\.x0 != 10'd0)/"
                                   r"((i == 1) ? (r[i].x0 == 10'd0) : (r[i].x0 != 10'd0))/"),
-    ('point1_x_compare_inverted', r"643s/(pictures\[build_entry\]\.points\[c\]\.x == point_x)/"
+    ('point1_x_compare_inverted', r"653s/(pictures\[build_entry\]\.points\[c\]\.x == point_x)/"
                                   r"((c == 1) ? (pictures[build_entry].points[c].x != point_x)"
                                   r" : (pictures[build_entry].points[c].x == point_x))/"),
-    ('x0_rule_off', r"119s/((r\[i\]\.x0 != 10'd0) & r\[i\]\.x0\[0\])/1'b0/"),
-    ('x0_rule_off_slot0', r"119s/((r\[i\]\.x0 != 10'd0)/((i != 0) \& (r[i].x0 != 10'd0)/"),
-    ('x0_rule_off_slot2', r"119s/((r\[i\]\.x0 != 10'd0)/((i != 2) \& (r[i].x0 != 10'd0)/"),
-    ('x0_rule_off_slot3', r"119s/((r\[i\]\.x0 != 10'd0)/((i != 3) \& (r[i].x0 != 10'd0)/"),
-    ('x0_rule_zero_bit0', r"119s/r\[i\]\.x0 != 10'd0/r[i].x0 != 10'd1/"),
-    ('point1_match_off', r"643s/if (pictures/if ((c != 1) \& pictures/"),
-    ('point1_valid_stuck', r"643s/pictures\[build_entry\]\.points\[c\]\.valid/"
+    ('x0_rule_off', r"121s/((r\[i\]\.x0 != 10'd0) & r\[i\]\.x0\[0\])/1'b0/"),
+    ('x0_rule_off_slot0', r"121s/((r\[i\]\.x0 != 10'd0)/((i != 0) \& (r[i].x0 != 10'd0)/"),
+    ('x0_rule_off_slot2', r"121s/((r\[i\]\.x0 != 10'd0)/((i != 2) \& (r[i].x0 != 10'd0)/"),
+    ('x0_rule_off_slot3', r"121s/((r\[i\]\.x0 != 10'd0)/((i != 3) \& (r[i].x0 != 10'd0)/"),
+    ('x0_rule_zero_bit0', r"121s/r\[i\]\.x0 != 10'd0/r[i].x0 != 10'd1/"),
+    ('point1_match_off', r"653s/if (pictures/if ((c != 1) \& pictures/"),
+    ('point1_valid_stuck', r"653s/pictures\[build_entry\]\.points\[c\]\.valid/"
                            r"(pictures[build_entry].points[c].valid | (c == 1))/"),
-    ('point1_found_off', r"645s/point_found = 1'b1;/point_found = (c != 1);/"),
-    ('point1_index_zero', r"646s/point_index = 1'(c);/point_index = (c == 1) ? 1'b0 : 1'(c);/"),
+    ('point1_found_off', r"655s/point_found = 1'b1;/point_found = (c != 1);/"),
+    ('point1_index_zero', r"656s/point_index = 1'(c);/point_index = (c == 1) ? 1'b0 : 1'(c);/"),
 ]
 
 
@@ -222,11 +222,12 @@ def write_instances(copies, path):
         lines.append(f'initial names[{index}] = "{name}";')
         lines.append(f'{module} u_mutant{index} (')
         lines.append('  .clk(clk), .rst(rst), .config_valid(config_valid), .config_data(config_data),')
-        lines.append(f'  .config_take(observed[{index}].config_take), .retire(retire),')
+        lines.append(f'  .config_take(observed[{index}].config_take), .retire(retire), .entry_busy(2\'b00),')
         lines.append(f'  .pictures(observed[{index}].pictures), .current(observed[{index}].current),')
         lines.append(f'  .discard_valid(observed[{index}].discard_valid),')
         lines.append(f'  .discard_pic(observed[{index}].discard_pic),')
-        lines.append(f'  .error_valid(observed[{index}].error_valid), .error_code(observed[{index}].error_code),')
+        lines.append(f'  .error_made(), .error_valid(observed[{index}].error_valid),')
+        lines.append(f'  .error_code(observed[{index}].error_code),')
         lines.append(f'  .error_pic(observed[{index}].error_pic), .error_port(observed[{index}].error_port),')
         lines.append('  .error_take(error_take)')
         lines.append(');')

@@ -52,6 +52,7 @@ module dbf_stitcher_tb;
 
   // One side in the assembler and two beats in the skid buffer may wait for a configuration
   localparam int EARLY_BEAT_LIMIT = 5;
+  localparam int ORDER_SKEW = 8;
   localparam int ENTRY_DATA_BEATS = EARLY_BEAT_LIMIT + 1;
 
   // Clock and reset
@@ -197,6 +198,13 @@ module dbf_stitcher_tb;
   int window_lead_worst [2] = '{0, 0};
   int planned_segments [$];
   bit planned_sides [$];
+
+  // Order of events: where a test knows when its events are made, each must leave after those made before it
+  bit order_check = 0;
+  int format_made [4][$];
+  int stray_made [4][$];
+  int latest_made = -1;
+  int order_worst = 0;
 
   // Random numbers from a seeded xorshift
   function automatic int unsigned next_random();
@@ -457,6 +465,15 @@ module dbf_stitcher_tb;
     push_beat(port, strip[255:128], 2'd2, not_before, picture, segment, side, 1);
   endfunction
 
+  // Pairs of a record beat and a kind 3 beat, each a format error of the port, expected as a code 1 event
+  function automatic void queue_format_errors(int port, logic [127:0] record, int count, int not_before);
+    for (int i = 0; i < count; i++) begin
+      push_beat(port, record, 2'd1, not_before, -1, -1, 0, 0);
+      push_beat(port, 128'h0, 2'd3, not_before, -1, -1, 0, 0);
+      expect_error(1, -1, port);
+    end
+  endfunction
+
   // Order the sides of one core: every span in order, spans interleaved as asked
   function automatic void plan_core(picture_model m, int core, int order);
     int span_list [$];
@@ -584,6 +601,10 @@ module dbf_stitcher_tb;
           if (picture_port_beats[b.picture][n] == 2 + ENTRY_DATA_BEATS && picture_entry_cycle[b.picture] < 0)
             picture_entry_cycle[b.picture] = cycle;
         end
+        if (order_check && b.kind == 2'd3)
+          format_made[n].push_back(cycle);
+        if (order_check && b.last && b.picture < 0)
+          stray_made[n].push_back(cycle);
         if (b.kind == 2'd0 && b.picture >= 0) begin
           picture_config_cycle[b.picture] = cycle;
           if (b.data[0])
@@ -1009,6 +1030,35 @@ module dbf_stitcher_tb;
     return 0;
   endfunction
 
+  // Check that an event made in cycle made leaves after every event made more than ORDER_SKEW cycles before it
+  function automatic void check_order(int made, string what);
+    if (latest_made - made > order_worst)
+      order_worst = latest_made - made;
+    if (latest_made > made + ORDER_SKEW)
+      error($sformatf("%s, made in cycle %0d, left after an event made in cycle %0d", what, made, latest_made));
+    if (made > latest_made)
+      latest_made = made;
+  endfunction
+
+  function automatic void order_begin();
+    order_check = 1;
+    latest_made = -1;
+    order_worst = 0;
+    foreach (format_made[n]) begin
+      format_made[n].delete();
+      stray_made[n].delete();
+    end
+  endfunction
+
+  function automatic void order_end(string name);
+    order_check = 0;
+    $display("%s: events left at most %0d cycles behind an event made after them", name, order_worst);
+    foreach (format_made[n])
+      if (format_made[n].size() > 0 || stray_made[n].size() > 0)
+        error($sformatf("%s: port %0d has %0d format and %0d stray events that never left", name, n,
+                        format_made[n].size(), stray_made[n].size()));
+  endfunction
+
   // Event checks
   function automatic void observe_events();
     int p;
@@ -1034,6 +1084,10 @@ module dbf_stitcher_tb;
       $display("cycle %0d: error event code %0d, picture %0d, port field %0d, as expected", cycle, done_code,
                done_pic, done_x);
       expected_errors.delete(found);
+      if (order_check && done_code == 4'd1 && format_made[done_x].size() > 0)
+        check_order(format_made[done_x].pop_front(), what);
+      if (order_check && done_code == 4'd5 && stray_made[done_x].size() > 0)
+        check_order(stray_made[done_x].pop_front(), what);
 
       // Free the entry of a refused or dropped picture; a late copy of the last one refused has none
       if (done_code >= 2 && done_code <= 4) begin
@@ -1116,6 +1170,13 @@ module dbf_stitcher_tb;
       end
     end
     pictures[p].spans[found].done_cycle = cycle;
+    if (order_check) begin
+      int made = -1;
+      foreach (pictures[p].spans[found].units[i])
+        if (pictures[p].units[pictures[p].spans[found].units[i]].done_cycle > made)
+          made = pictures[p].units[pictures[p].spans[found].units[i]].done_cycle;
+      check_order(made, what);
+    end
   endfunction
 
   // Flow of a test
@@ -1507,11 +1568,7 @@ module dbf_stitcher_tb;
         plan_core(pictures[p], core, ORDER_INTERLEAVE);
         record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
         queue_config(core, p, not_before);
-        for (int i = 0; i < n; i++) begin
-          push_beat(core, record, 2'd1, not_before, -1, -1, 0, 0);
-          push_beat(core, 128'h0, 2'd3, not_before, -1, -1, 0, 0);
-          expect_error(1, -1, core);
-        end
+        queue_format_errors(core, record, n, not_before);
         foreach (planned_segments[i])
           queue_side(core, p, planned_segments[i], planned_sides[i], not_before);
       end
@@ -1544,6 +1601,209 @@ module dbf_stitcher_tb;
                           at_done[port] - missing[port], port));
       end
     end
+  endtask
+
+  // Events of a quiet port among floods: cores 0 to 2 each send 20 to 30 record and kind 3 pairs back to back,
+  // one and a half format errors a cycle between them, while core 3 sends four pairs 4 to 12 cycles apart. Core
+  // 3's events leave in the order made, not after the floods.
+  task automatic test_event_order();
+    int p;
+    int start;
+    int at;
+    logic [127:0] record;
+
+    p = add_picture(grid_2x2(next_picture_number(), 128, 128, 64, 64), default_profile(seed + 65), PICTURE_ACTIVE);
+    $display("event order: cores 0 to 2 send 20 to 30 format errors each back to back, core 3 four, spaced");
+    order_begin();
+    start = cycle + 2;
+    for (int core = 0; core < 4; core++) begin
+      plan_core(pictures[p], core, ORDER_INTERLEAVE);
+      record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
+      queue_config(core, p, start);
+      if (core == 3) begin
+        at = start + 8;
+        for (int i = 0; i < 4; i++) begin
+          at += random_range(4, 12);
+          queue_format_errors(core, record, 1, at);
+        end
+      end else begin
+        queue_format_errors(core, record, random_range(20, 30), start);
+      end
+      foreach (planned_segments[i])
+        queue_side(core, p, planned_segments[i], planned_sides[i], start);
+    end
+    wait_finished(20000);
+    order_end("event order");
+  endtask
+
+  // A span's event among floods: in a 64x256 picture of four columns, cores 0 and 1 each send 250 record and
+  // kind 3 pairs, one format error a cycle between them, while cores 2 and 3 send the sides of the right-hand
+  // span first. The span's done event leaves in the order made, not after the floods.
+  task automatic test_span_order();
+    int p;
+    int start;
+    int later [$];
+    bit later_side [$];
+    logic [127:0] record;
+
+    p = add_picture(grid_4x1(next_picture_number(), 64, 256), default_profile(seed + 67), PICTURE_ACTIVE);
+    $display("span order: cores 0 and 1 send 250 format errors each, cores 2 and 3 the right-hand span");
+    order_begin();
+    start = cycle + 2;
+    for (int core = 0; core < 4; core++) begin
+      plan_core(pictures[p], core, ORDER_INTERLEAVE);
+      record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
+      queue_config(core, p, start);
+      if (core < 2)
+        queue_format_errors(core, record, 250, start);
+      later.delete();
+      later_side.delete();
+      foreach (planned_segments[i])
+        if (pictures[p].segments[planned_segments[i]].dir == 0 && pictures[p].segments[planned_segments[i]].x == 48)
+          queue_side(core, p, planned_segments[i], planned_sides[i], start);
+        else begin
+          later.push_back(planned_segments[i]);
+          later_side.push_back(planned_sides[i]);
+        end
+      foreach (later[i])
+        queue_side(core, p, later[i], later_side[i], start);
+    end
+    wait_finished(20000);
+    order_end("span order");
+  endtask
+
+  // Stray sides of four pictures on one port: in a 128x128 picture split 2x2, cores 0, 2 and 3 each send 20 to
+  // 30 record and kind 3 pairs, while core 1 sends four sides of pictures P+3 to P+6, none of them configured,
+  // six cycles after its configuration. Each stray event names its own side's picture.
+  task automatic test_stray_pictures();
+    int p;
+    int start;
+    int stray_pic;
+    logic [127:0] record;
+    logic [127:0] stray_record;
+    logic [255:0] strip;
+
+    p = add_picture(grid_2x2(next_picture_number(), 128, 128, 64, 64), default_profile(seed + 66), PICTURE_ACTIVE);
+    $display("stray pictures: core 1 sends sides of pictures %0d to %0d, none configured, among format errors",
+             (pictures[p].cfg.pic + 3) % 16, (pictures[p].cfg.pic + 6) % 16);
+    order_begin();
+    start = cycle + 2;
+    for (int core = 0; core < 4; core++) begin
+      plan_core(pictures[p], core, ORDER_INTERLEAVE);
+      record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
+      queue_config(core, p, start);
+      if (core == 1) begin
+        for (int k = 0; k < 4; k++) begin
+          stray_pic = (pictures[p].cfg.pic + 3 + k) % 16;
+          strip = pictures[p].side_strip(planned_segments[k], planned_sides[k]);
+          stray_record = pack_record(pictures[p].side_record(planned_segments[k], planned_sides[k]));
+          stray_record[3:0] = 4'(stray_pic);
+          push_beat(core, stray_record, 2'd1, start + 8, -1, -1, 0, 0);
+          push_beat(core, strip[127:0], 2'd2, start + 8, -1, -1, 0, 0);
+          push_beat(core, strip[255:128], 2'd2, start + 8, -1, -1, 0, 1);
+          expect_error(5, stray_pic, 1);
+        end
+      end else begin
+        queue_format_errors(core, record, random_range(20, 30), start);
+      end
+      foreach (planned_segments[i])
+        queue_side(core, p, planned_segments[i], planned_sides[i], start);
+    end
+    wait_finished(20000);
+    order_end("stray pictures");
+  endtask
+
+  // A skipped picture: after a reset, picture N of cores 0 and 1 has core 0's copy, and picture N+1 of core 2
+  // alone is done ahead of it. Core 1 then offers picture N+8, seven above N+1 and so later than every picture
+  // taken. Picture N is dropped with code 4 and port 1, and N+8 is taken once core 2 has sent N+2 to N+7.
+  task automatic test_skipped_picture();
+    int n = next_picture_number();
+    int p;
+    int q;
+    picture_config_t c;
+
+    $display("skipped picture: core 1 offers picture %0d while picture %0d waits for its copy", (n + 8) % 16, n);
+    reset_begin(6);
+    reset_end();
+    c = empty_config(n, 128, 64);
+    set_region(c, 0, 0, 0, 0, 64, 64);
+    set_region(c, 1, 1, 64, 0, 128, 64);
+    p = add_picture(c, default_profile(seed + 70), PICTURE_REFUSED);
+    expect_error(4, n, 1);
+    queue_core(p, 0, ORDER_INTERLEAVE, 0);
+    c = empty_config((n + 1) % 16, 64, 64);
+    set_region(c, 0, 2, 0, 0, 64, 64);
+    q = add_picture(c, default_profile(seed + 71), PICTURE_ACTIVE);
+    queue_core(q, 2, ORDER_INTERLEAVE, cycle + 20);
+    watchdog_cycle = cycle + 20000;
+    while (picture_state[q] != PICTURE_DONE)
+      @(posedge clk);
+
+    // Core 1 moves on to picture N+8; core 2 fills the numbers between
+    c = empty_config((n + 8) % 16, 64, 64);
+    set_region(c, 0, 1, 0, 0, 64, 64);
+    q = add_picture(c, default_profile(seed + 72), PICTURE_ACTIVE);
+    queue_core(q, 1, ORDER_INTERLEAVE, 0);
+    for (int k = 2; k <= 7; k++) begin
+      c = empty_config((n + k) % 16, 64, 64);
+      set_region(c, 0, 2, 0, 0, 64, 64);
+      q = add_picture(c, default_profile(seed + 71 + k), PICTURE_ACTIVE);
+      queue_core(q, 2, ORDER_INTERLEAVE, 0);
+    end
+    wait_finished(20000);
+  endtask
+
+  // Crossing records in the wrong order for port 3: in 3x2 tiles, point A at (128, 64) has all four crossing
+  // records and point B at (256, 64) has its two upper ones when core 3's side of the head segment of the lower
+  // vertical span at x = 256 comes second. That pass must store its half in B's tile buffer and leave the
+  // crossing passes to B's go, which follows core 2's lower left record, sent last.
+  task automatic test_tile_record_order();
+    int p;
+    int held = -1;
+    bit held_side;
+    int wait_for [$];
+    bit wait_side [$];
+    bit all_in;
+    int not_before;
+
+    p = add_picture(tiles_3x2(next_picture_number(), 384, 128, 0), default_profile(seed + 80), PICTURE_ACTIVE);
+    $display("tile record order: point A complete and point B without core 2's lower left record when core 3's head side comes");
+    queue_core(p, 0, ORDER_HORIZONTAL_FIRST, 0);
+    queue_core(p, 1, ORDER_HORIZONTAL_FIRST, 0);
+    queue_config(3, p, 0);
+    queue_config(2, p, 0);
+    plan_core(pictures[p], 2, ORDER_VERTICAL_FIRST);
+    foreach (planned_segments[i]) begin
+      segment_info g = pictures[p].segments[planned_segments[i]];
+      if (g.dir == 1 && g.y == 64 && g.x == 252) begin
+        held = planned_segments[i];
+        held_side = planned_sides[i];
+      end
+      else
+        queue_side(2, p, planned_segments[i], planned_sides[i], 0);
+      if ((g.dir == 1 && g.y == 64 && (g.x == 124 || g.x == 128)) || (g.dir == 0 && g.x == 256 && g.y == 64)) begin
+        wait_for.push_back(planned_segments[i]);
+        wait_side.push_back(planned_sides[i]);
+      end
+    end
+    if (held < 0 || wait_for.size() != 3)
+      stop_now("tile record order: the segments of points A and B were not found");
+
+    // Core 3 starts once core 2's side of the head segment and its records of point A are in
+    watchdog_cycle = cycle + 20000;
+    do begin
+      @(posedge clk);
+      all_in = 1;
+      foreach (wait_for[i])
+        if (pictures[p].segments[wait_for[i]].side_cycle[wait_side[i]] < 0)
+          all_in = 0;
+    end while (!all_in);
+    not_before = cycle + 8;
+    plan_core(pictures[p], 3, ORDER_VERTICAL_FIRST);
+    foreach (planned_segments[i])
+      queue_side(3, p, planned_segments[i], planned_sides[i], not_before);
+    queue_side(2, p, held, held_side, cycle + 60);
+    wait_finished(20000);
   endtask
 
   // A picture 4,096 samples wide is filtered. One 4,096 rows high is refused, because the regions at its bottom
@@ -2509,6 +2769,11 @@ module dbf_stitcher_tb;
       "workload": test_workload();
       "vertical_windows": test_vertical_windows();
       "format_errors": test_format_errors();
+      "event_order": test_event_order();
+      "span_order": test_span_order();
+      "stray_pictures": test_stray_pictures();
+      "skipped_picture": test_skipped_picture();
+      "tile_record_order": test_tile_record_order();
       "wide_picture": test_wide_picture();
       "latency": test_latency();
       "ready_drops": test_ready_drops();

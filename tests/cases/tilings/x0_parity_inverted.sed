@@ -1,2 +1,2 @@
 # Refuses an even non-zero x0 instead of an odd one
-119s/r\[i\]\.x0\[0\])/~r[i].x0[0])/
+121s/r\[i\]\.x0\[0\])/~r[i].x0[0])/
