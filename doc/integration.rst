@@ -191,7 +191,7 @@ Events
 ------
 
 ``done_valid`` is high for one cycle for each event and has no back-pressure, so capture it in every cycle.
-Events are queued inside and leave one a cycle.
+Events are queued inside in the order made and leave one a cycle.
 
 ==========  ==============================================================================
 Kind        Meaning

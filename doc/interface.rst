@@ -284,7 +284,9 @@ when it is flushed and may follow beats of later passes. The write buffer must n
 Events
 ------
 
-An event is one cycle of ``done_valid``. Events are queued inside and leave one a cycle.
+An event is one cycle of ``done_valid``. Events are queued inside in the order made and leave one a cycle.
+A port's ``ready`` is held low while four of its format events wait, and a stray side waits in its
+assembler while three stray events of its port wait, so no event is lost.
 
 ==========  =====================  ===========================================================
 Kind        Position               Meaning

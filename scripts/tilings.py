@@ -15,7 +15,7 @@ BENCH = REPO / 'scripts' / 'tilings_tb.sv'
 UNITS = 7
 MAX_REGIONS = 4
 
-# The two survivors of the mutation check (numbers 100 and 105 of its control draw), each in its own loop pass
+# The two survivors of the mutation check (numbers 99 and 103 of its control draw), each in its own loop pass
 # (region slot 1, crossing point 1), then the mutations beside them that the same argument covers. Each is a sed
 # command on one line of rtl/config_table.sv.
 SURVIVORS = [
