@@ -160,6 +160,27 @@ proc centroid {key flops} {
     list $key [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# Buffer a long link at its source
+# A link is taken from the flop's functional output, so an unbuffered long link hangs its whole wire on a
+# functional net: after the leaf order, links of up to 300 um loaded engine registers with about 58 fF.
+# A buffer beside the source flop leaves that net one pin. From 20 um on, a link's wire outweighs the
+# few femtofarads of a register's functional loads.
+set link_buffer_length [expr {20 * $dbu}]
+set link_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set link_buffers 0
+proc buffer_link {net x y} {
+    global block link_buffer_master link_buffers
+    set name "scan_link_buffer_$link_buffers"
+    set buffer [odb::dbInst_create $block $link_buffer_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr link_buffers
+    return $output
+}
+
 # Order each chain and link it again
 set chain_file [open $build_dir/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance"
@@ -246,8 +267,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] placed last_x last_y
     set position 0
     foreach inst $order {
+        lassign [center $inst] x y
         set input [$inst findITerm SI]
         $input disconnect
+        if {$position > 0 && abs($x - $last_x) + abs($y - $last_y) >= $link_buffer_length} {
+            set previous [buffer_link $previous $last_x $last_y]
+        }
         $input connect $previous
         set output [$inst findITerm QN]
         set previous [$output getNet]
@@ -255,7 +280,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set previous [odb::dbNet_create $block "[$inst getName]_QN"]
             $output connect $previous
         }
-        lassign [center $inst] x y
         incr wire_length [expr {abs($x - $last_x) + abs($y - $last_y)}]
         lassign [list $x $y] last_x last_y
         puts $chain_file "$chain\t$position\t[$inst getName]"
@@ -295,6 +319,11 @@ foreach net [$block getNets] {
 }
 puts [format "scan reorder: %d gate changes and %d leaf changes in all, %.0f um of chain wire, %d repeaters left without loads removed" \
     $crossings $leaf_changes [expr {double($wire_length) / $dbu}] $removed]
+puts "scan reorder: $link_buffers links of 20 um or more buffered at their source"
+
+# Legalize the link buffers
+detailed_placement
+check_placement -verbose
 
 # Report the stage
 estimate_parasitics -placement
@@ -306,6 +335,7 @@ puts $channel "gate_changes $crossings"
 puts $channel "leaf_changes $leaf_changes"
 puts $channel [format "chain_wire_um %.0f" [expr {double($wire_length) / $dbu}]]
 puts $channel "repeaters_removed $removed"
+puts $channel "link_buffers $link_buffers"
 close $channel
 
 save_stage
