@@ -57,7 +57,8 @@ set wall_macro_height [expr {[$wall_master getHeight] / double($dbu)}]
 # Place the wall flush north and centred, in pairs that face one channel
 # The wall is flipped upside down, so that its clock and address pins face the logic below it.
 set wall_width [expr {12 * $wall_macro_width + 6 * $channel}]
-set x [expr {$core_left + ($core_right - $core_left - $wall_width) / 2}]
+set wall_left [expr {$core_left + ($core_right - $core_left - $wall_width) / 2}]
+set x $wall_left
 set wall_bottom [expr {floor(($core_top - $wall_macro_height) / $pin_pitch) * $pin_pitch}]
 set channels {}
 foreach {west east} $wall {
@@ -80,10 +81,12 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set record_width [expr {[[$vertical_record getMaster] getWidth] / double($dbu)}]
 
-# Place the vertical group flush south, its east edge at 40% of the core width
-# V0 and V1 face V2 and V3 across the channel, and P4 faces the engine to its east.
-set group_width [expr {2 * $bank_width + $channel + $record_width}]
-set group_left [expr {$core_left + 0.4 * ($core_right - $core_left) - $group_width}]
+# Place the vertical group flush south, its west edge in line with the wall's
+# V0 and V1 face V2 and V3 across the channel, and P4 faces the engine to its east. The group and the wall
+# block M1 to M4, so the cells west of the group reach the rest of the core only through the gap under the
+# wall or on M6 over the group. With the group's east edge at 40% of the core width, the engine and the
+# crossing control were placed on both sides of it, and their loop crossed the group twice.
+set group_left $wall_left
 set group_bottom [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
 
 # Stack the banks with a gap, so that the top pins of the lower bank can be reached beside the upper one
