@@ -114,6 +114,14 @@ foreach box $channels {
     create_blockage -region $box -soft
 }
 
+# Keep the gap between the vertical group and the wall at a lower cell density
+# The vertical group's write and read buses reach the mouth of its pin channel from the east across this gap,
+# on the horizontal layers under the wall's pins, and global routing overflowed there most.
+set group_top [expr {$upper_bottom + $bank_height}]
+set gap_box [list $group_left $group_top [expr {$x + $channel}] $wall_bottom]
+create_blockage -region $gap_box -max_density 40
+puts [format "gap blockage %.3f %.3f %.3f %.3f at most 40%%" {*}$gap_box]
+
 # Report the macro places
 foreach inst [concat $wall $vertical_banks [list $vertical_record]] {
     set box [$inst getBBox]
