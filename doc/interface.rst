@@ -285,8 +285,8 @@ Events
 ------
 
 An event is one cycle of ``done_valid``. Events are queued inside in the order made and leave one a cycle.
-A port's ``ready`` is held low while four of its format events wait, and a stray side waits in its
-assembler while three stray events of its port wait, so no event is lost.
+A port's ``ready`` is held low while four of its format events wait to be queued, and a stray side waits
+in its assembler while the port's previous stray event waits, so no event is lost.
 
 ==========  =====================  ===========================================================
 Kind        Position               Meaning

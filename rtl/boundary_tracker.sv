@@ -695,13 +695,14 @@ module boundary_tracker
   end
 
   // Take the sides that were served or dropped
-  // A stray side waits in its assembler while its port's stray queue is full, because events cannot be refused.
+  // A stray side waits in its assembler while its port's last stray event waits to enter the event queue,
+  // because events cannot be refused.
   logic [3:0] stray;
-  logic [3:0][1:0] stray_count;
+  logic [3:0] stray_waiting;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      stray[q] = ready[q] & (plan[q].action == ACTION_STRAY) & (stray_count[q] != 2'd3);
+      stray[q] = ready[q] & (plan[q].action == ACTION_STRAY) & ~stray_waiting[q];
       side_take[q] = (ready[q] & (plan[q].action == ACTION_DROP)) | stray[q]
                      | write_grant[q] | (tile_grant & (tile_port == 2'(q)))
                      | (engine_grant & (engine_port == 2'(q)));
@@ -1081,17 +1082,14 @@ module boundary_tracker
   end
 
   // Events in the order made
-  // Each source pushes a token into one queue in the cycle that it makes an event, and the head token's event
-  // leaves, one a cycle. A token names its source; the event's fields are read when it leaves: a port's format
-  // event has none, its stray events' pictures wait in the port's stray queue, configuration errors in the
-  // configuration table's own queue, and span events in the picture table. A picture's done event is made
-  // only once its span events have left, and retires the entry then, so no entry is freed under a waiting
-  // token; a dropped entry is not taken again while its span tokens wait.
-  // Every source is bounded: four format events of a port close its ready and at most three more arrive, a
-  // stray side waits while three of its port's stray events wait, the configuration table holds four errors,
-  // and two pictures hold ten spans. That makes at most 56 tokens.
-  localparam int EVENT_DEPTH = 64;
-  localparam int EVENT_LANES = 7;
+  // A source puts a token into one queue in the cycle that it makes its event, and the head token's event
+  // leaves, one a cycle. The queue takes a token from each of four lanes a cycle: the configuration table's
+  // errors, the ports' format and stray events, one span and one picture. The ports take turns for their lane,
+  // and an event that cannot enter yet waits at its source, so its place in the order may slip by a few
+  // cycles. A picture's done event is made only once its span events have left, and retires the entry then,
+  // so no entry is freed under a waiting span token; a dropped entry is not taken again while its span tokens
+  // wait.
+  localparam int EVENT_DEPTH = 16;
   localparam logic [1:0] TOKEN_PORT = 2'd0;
   localparam logic [1:0] TOKEN_CONFIG = 2'd1;
   localparam logic [1:0] TOKEN_SPAN = 2'd2;
@@ -1099,56 +1097,79 @@ module boundary_tracker
 
   typedef struct packed {
     logic [1:0] source;
-    logic [3:0] value;
+    logic [6:0] value;
   } event_token_t;
 
   event_token_t [EVENT_DEPTH-1:0] event_tokens;
-  logic [5:0] event_head;
-  logic [5:0] event_tail;
-  logic [6:0] event_count;
-  event_token_t [EVENT_LANES-1:0] lane_token;
-  logic [EVENT_LANES-1:0] lane_push;
-  logic [EVENT_LANES-1:0][2:0] lane_rank;
+  logic [3:0] event_head;
+  logic [3:0] event_tail;
+  logic [4:0] event_count;
+  logic event_room;
+  event_token_t [3:0] lane_token;
+  logic [3:0] lane_push;
+  logic [3:0][1:0] lane_rank;
   logic [2:0] push_count;
   logic [3:0][2:0] format_count;
-  logic [3:0][3:0][3:0] stray_pics;
-  logic [3:0][1:0] stray_head;
-  logic [3:0][1:0] stray_tail;
+  logic [3:0][3:0] stray_pic;
+  logic [2:0] config_count;
+  logic [1:0] port_turn;
+  logic [1:0] event_port;
+  logic port_event;
   logic [1:0][2:0] span_tokens;
   logic picture_event;
   logic picture_event_entry;
   logic [1:0][MAX_SPANS-1:0] span_sent;
+  logic [3:0] format_sent;
+  logic [3:0] stray_sent;
 
-  // Gather the events made this cycle
+  // Gather the events that enter this cycle
   always_comb begin
+    event_room = event_count <= 5'(EVENT_DEPTH - 4);
+
     picture_event = 1'b0;
     picture_event_entry = current;
     if (picture_done[current] & (span_tokens[current] == 3'd0)) begin
-      picture_event = 1'b1;
+      picture_event = event_room;
     end else if (picture_done[~current] & single_region[~current]) begin
-      picture_event = 1'b1;
+      picture_event = event_room;
       picture_event_entry = ~current;
     end
 
-    lane_push[0] = config_error_made;
-    lane_token[0] = '{source: TOKEN_CONFIG, value: 4'd0};
-    for (int q = 0; q < 4; q++) begin
-      lane_push[1 + q] = format_error[q] | stray[q];
-      lane_token[1 + q] = '{source: TOKEN_PORT, value: {format_error[q], stray[q], 2'(q)}};
+    // Take the ports in turn, from the one after the last served
+    port_event = 1'b0;
+    event_port = port_turn;
+    for (int i = 3; i >= 0; i--) begin
+      if ((format_count[port_turn + 2'(i)] != 3'd0) | stray_waiting[port_turn + 2'(i)]) begin
+        port_event = event_room;
+        event_port = port_turn + 2'(i);
+      end
     end
-    lane_push[5] = span_event;
-    lane_token[5] = '{source: TOKEN_SPAN, value: {span_event_entry, span_event_span}};
-    lane_push[6] = picture_event;
-    lane_token[6] = '{source: TOKEN_PICTURE, value: pictures[picture_event_entry].pic};
+    format_sent = 4'b0000;
+    stray_sent = 4'b0000;
+    if (format_count[event_port] != 3'd0) begin
+      format_sent[event_port] = port_event;
+    end else begin
+      stray_sent[event_port] = port_event;
+    end
+
+    lane_push[0] = event_room & (config_count != 3'd0);
+    lane_token[0] = '{source: TOKEN_CONFIG, value: 7'd0};
+    lane_push[1] = port_event;
+    lane_token[1] = '{source: TOKEN_PORT,
+                      value: {stray_sent[event_port], event_port, stray_pic[event_port]}};
+    lane_push[2] = event_room & span_event;
+    lane_token[2] = '{source: TOKEN_SPAN, value: {3'd0, span_event_entry, span_event_span}};
+    lane_push[3] = picture_event;
+    lane_token[3] = '{source: TOKEN_PICTURE, value: {3'd0, pictures[picture_event_entry].pic}};
 
     push_count = 3'd0;
-    for (int l = 0; l < EVENT_LANES; l++) begin
-      lane_rank[l] = push_count;
+    for (int l = 0; l < 4; l++) begin
+      lane_rank[l] = push_count[1:0];
       push_count = push_count + {2'b0, lane_push[l]};
     end
 
     span_sent = '0;
-    span_sent[span_event_entry][span_event_span] = span_event;
+    span_sent[span_event_entry][span_event_span] = lane_push[2];
     retire = 2'b00;
     retire[picture_event_entry] = picture_event;
   end
@@ -1156,14 +1177,11 @@ module boundary_tracker
   // Read the head token's event
   event_token_t head;
   logic event_valid;
-  logic event_pop;
   logic [1:0] event_kind;
   logic [3:0] event_code;
   logic [3:0] event_pic;
   logic [9:0] event_x;
   logic [9:0] event_y;
-  logic [3:0] format_sent;
-  logic [3:0] stray_sent;
   logic [1:0] span_left;
   /* verilator lint_off UNUSEDSIGNAL */
   span_t head_span;
@@ -1171,29 +1189,23 @@ module boundary_tracker
 
   always_comb begin
     head = event_tokens[event_head];
-    event_valid = event_count != 7'd0;
-    event_pop = event_valid;
+    event_valid = event_count != 5'd0;
     event_kind = EVENT_ERROR;
     event_code = 4'd0;
     event_pic = 4'd0;
     event_x = 10'd0;
     event_y = 10'd0;
     config_error_take = 1'b0;
-    format_sent = 4'b0000;
-    stray_sent = 4'b0000;
     span_left = 2'b00;
     head_span = pictures[head.value[3]].spans[head.value[2:0]];
     case (head.source)
       TOKEN_PORT: begin
-        event_x = {8'd0, head.value[1:0]};
-        if (head.value[3]) begin
-          event_code = ERROR_FORMAT;
-          format_sent[head.value[1:0]] = event_valid;
-          event_pop = event_valid & ~head.value[2];
-        end else begin
+        event_x = {8'd0, head.value[5:4]};
+        if (head.value[6]) begin
           event_code = ERROR_STRAY;
-          event_pic = stray_pics[head.value[1:0]][stray_head[head.value[1:0]]];
-          stray_sent[head.value[1:0]] = event_valid;
+          event_pic = head.value[3:0];
+        end else begin
+          event_code = ERROR_FORMAT;
         end
       end
       TOKEN_CONFIG: begin
@@ -1211,7 +1223,7 @@ module boundary_tracker
       end
       default: begin
         event_kind = EVENT_PICTURE;
-        event_pic = head.value;
+        event_pic = head.value[3:0];
       end
     endcase
   end
@@ -1219,48 +1231,47 @@ module boundary_tracker
   // Queue the tokens
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_head <= 6'd0;
-      event_tail <= 6'd0;
-      event_count <= 7'd0;
+      event_head <= 4'd0;
+      event_tail <= 4'd0;
+      event_count <= 5'd0;
+      port_turn <= 2'd0;
     end else begin
-      event_head <= event_head + {5'd0, event_pop};
-      event_tail <= event_tail + {3'd0, push_count};
-      event_count <= event_count + {4'd0, push_count} - {6'd0, event_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (event_valid & ~event_pop) begin
-      event_tokens[event_head].value[3] <= 1'b0;
-    end
-    for (int l = 0; l < EVENT_LANES; l++) begin
-      if (lane_push[l]) begin
-        event_tokens[event_tail + {3'd0, lane_rank[l]}] <= lane_token[l];
+      event_head <= event_head + {3'd0, event_valid};
+      event_tail <= event_tail + {1'd0, push_count};
+      event_count <= event_count + {2'd0, push_count} - {4'd0, event_valid};
+      if (port_event) begin
+        port_turn <= event_port + 2'd1;
       end
     end
   end
 
-  // Count each port's format events and queue its stray pictures
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (lane_push[l]) begin
+        event_tokens[event_tail + {2'd0, lane_rank[l]}] <= lane_token[l];
+      end
+    end
+  end
+
+  // Count the events that wait at their sources
   always_ff @(posedge clk) begin
     if (rst) begin
       format_count <= '0;
-      stray_count <= '0;
-      stray_head <= '0;
-      stray_tail <= '0;
+      stray_waiting <= 4'b0000;
+      config_count <= 3'd0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         format_count[q] <= format_count[q] + {2'd0, format_error[q]} - {2'd0, format_sent[q]};
-        stray_count[q] <= stray_count[q] + {1'b0, stray[q]} - {1'b0, stray_sent[q]};
-        stray_head[q] <= stray_head[q] + {1'b0, stray_sent[q]};
-        stray_tail[q] <= stray_tail[q] + {1'b0, stray[q]};
+        stray_waiting[q] <= (stray_waiting[q] & ~stray_sent[q]) | stray[q];
       end
+      config_count <= config_count + {2'd0, config_error_made} - {2'd0, lane_push[0]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (stray[q]) begin
-        stray_pics[q][stray_tail[q]] <= side_record[q].pic;
+        stray_pic[q] <= side_record[q].pic;
       end
     end
   end
@@ -1271,7 +1282,7 @@ module boundary_tracker
       span_tokens <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        span_tokens[e] <= span_tokens[e] + {2'd0, span_event & (span_event_entry == 1'(e))} - {2'd0, span_left[e]};
+        span_tokens[e] <= span_tokens[e] + {2'd0, lane_push[2] & (span_event_entry == 1'(e))} - {2'd0, span_left[e]};
       end
     end
   end
@@ -1340,12 +1351,12 @@ module boundary_tracker
         assert (~(format_error[q] & ~format_sent[q] & (format_count[q] == 3'd7)))
           else $error("format event count of port %0d overflows", q);
       end
-      assert ({1'b0, event_count} + {5'd0, push_count} <= 8'(EVENT_DEPTH) + {7'd0, event_pop})
+      assert ({1'b0, event_count} + {3'd0, push_count} <= 6'(EVENT_DEPTH) + {5'd0, event_valid})
         else $error("event queue overflows");
       assert (~(event_valid & (head.source == TOKEN_CONFIG) & ~config_error_valid))
         else $error("configuration error token without its error");
-      assert (~(event_valid & (head.source == TOKEN_PORT) & ~head.value[3] & (stray_count[head.value[1:0]] == 2'd0)))
-        else $error("stray token without its picture");
+      assert (~(config_error_made & (config_count == 3'd7)))
+        else $error("configuration error count overflows");
       for (int e = 0; e < 2; e++) begin
         assert (~(retire[e] & (span_tokens[e] != 3'd0)))
           else $error("picture %0d retired while its span events wait", e);
