@@ -54,6 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=vertical_windows",
+      "+test=whole_picture",
       "+test=latency",
       "+test=ready_drops",
       "+test=two_pictures+third_picture",

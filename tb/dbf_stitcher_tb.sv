@@ -1301,34 +1301,51 @@ module dbf_stitcher_tb;
   endtask
 
   // Figures
-  task automatic report_throughput(int p);
+  // The run whole_picture repeats the workload without giving its figures again, and holds the whole picture,
+  // from the first side to the last segment, to 488 segments each 1,000 cycles, the figure of release 1.0.
+  task automatic report_throughput(int p, bit whole);
     int finish [$];
     int count;
     int low;
     int high;
     int window;
+    int cycles;
     picture_model m = pictures[p];
     foreach (m.segments[g])
       finish.push_back(m.segment_done_cycle(g));
     finish.sort();
     count = finish.size();
+    cycles = finish[count - 1] - first_side_cycle;
 
     // Steady window: from the 10th to the 90th percentile of segment completion
     low = finish[count / 10];
     high = finish[count * 9 / 10];
     window = count * 9 / 10 - count / 10;
     $display("steady window: cycles %0d to %0d, %0d segments", low, high, window);
-    $display("FIGURE segments_per_kcycle %0d", (window * 1000 + (high - low) / 2) / (high - low));
-    $display("FIGURE picture_segments_per_kcycle %0d",
-             (count * 1000 + (finish[count - 1] - first_side_cycle) / 2) / (finish[count - 1] - first_side_cycle));
-    $display("FIGURE cycles %0d", finish[count - 1] - first_side_cycle);
+    if (!whole) begin
+      $display("FIGURE segments_per_kcycle %0d", (window * 1000 + (high - low) / 2) / (high - low));
+      $display("FIGURE picture_segments_per_kcycle %0d", (count * 1000 + cycles / 2) / cycles);
+      $display("FIGURE cycles %0d", cycles);
+    end
     $display("write-back: %0d beats in %0d cycles, %0d each 1,000 cycles: %0d region quadrants, %0d horizontal luma, %0d horizontal chroma (%0d of one segment, %0d of two, %0d of three)",
-             beats_accepted, finish[count - 1] - first_side_cycle,
-             (beats_accepted * 1000 + (finish[count - 1] - first_side_cycle) / 2) / (finish[count - 1] - first_side_cycle),
+             beats_accepted, cycles, (beats_accepted * 1000 + cycles / 2) / cycles,
              beats_by_kind[0], beats_by_kind[1], beats_by_kind[2], chroma_beats_by_slots[1], chroma_beats_by_slots[2],
              chroma_beats_by_slots[3]);
-    $display("FIGURE window_start_ns %0d", int'(low * period_ns));
-    $display("FIGURE window_end_ns %0d", int'(high * period_ns));
+    if (!whole) begin
+      $display("FIGURE window_start_ns %0d", int'(low * period_ns));
+      $display("FIGURE window_end_ns %0d", int'(high * period_ns));
+    end
+
+    // Hold the figures, in whole numbers rather than rounded
+    if (window * 1000 < 500 * (high - low))
+      error($sformatf("workload: steady window %0d segments in %0d cycles, below 500 each 1,000 cycles",
+                      window, high - low));
+    if (whole) begin
+      $display("whole picture: %0d segments in %0d cycles", count, cycles);
+      if (count * 1000 < 488 * cycles)
+        error($sformatf("workload: whole picture %0d segments in %0d cycles, below 488 each 1,000 cycles",
+                        count, cycles));
+    end
   endtask
 
   // Worst latency by kind of write-back unit: 0 region inside a span, 1 region at a picture edge,
@@ -1397,14 +1414,14 @@ module dbf_stitcher_tb;
   localparam int TIMING_Q_FIRST = 3;
 
   // Sustained workload on a 4K picture with all four streams busy
-  task automatic test_workload();
+  task automatic test_workload(bit whole);
     int p = add_picture(grid_2x2(1, 3840, 2160, 1920, 1088), default_profile(seed), PICTURE_ACTIVE);
     $display("workload: 3840x2160 in a 2x2 grid, %0d segments, cores interleave their spans",
              pictures[p].segments.size());
     expect_merges = 1;
     queue_picture(p, ORDER_INTERLEAVE, 0);
     wait_finished(40000);
-    report_throughput(p);
+    report_throughput(p, whole);
   endtask
 
   function automatic int next_picture_number();
@@ -2766,7 +2783,8 @@ module dbf_stitcher_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload": test_workload();
+      "workload": test_workload(0);
+      "whole_picture": test_workload(1);
       "vertical_windows": test_vertical_windows();
       "format_errors": test_format_errors();
       "event_order": test_event_order();
