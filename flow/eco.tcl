@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/handoff.tcl
+source flow/reroute.tcl
 
 set block [ord::get_db_block]
 
@@ -73,50 +74,9 @@ puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
 # Route in detail, signals on M2 to M7
-proc route_in_detail {} {
-    global report_dir
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-        -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-route_in_detail
-
-# Route the nets of any violation left again from scratch
-# An incremental detailed route on this crowded layout can stop with a few shorts between nets that it did
-# not touch, which extraction then refuses. Their wires are taken off and the nets routed anew, twice at most.
-proc violation_nets {report} {
-    set names {}
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    lappend names $name
-                }
-            }
-        }
-    }
-    close $channel
-    return [lsort -unique $names]
-}
-for {set round 1} {$round <= 2} {incr round} {
-    set nets {}
-    foreach name [violation_nets $report_dir/eco_drc.rpt] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        lappend nets $net
-    }
-    if {[llength $nets] == 0} break
-    puts "eco: round $round, [llength $nets] nets of router violations routed anew"
-    global_route -start_incremental
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    route_in_detail
-}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+reroute_violations $report_dir/eco_drc.rpt eco
 
 # Fill again and write the hand-off files
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -79,9 +79,9 @@ $(eval $(call layout_stage,stitch,place_global,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,place,stitch,flow/place.tcl))
 $(eval $(call layout_stage,cts,place,flow/cts.tcl))
 $(eval $(call layout_stage,reorder,cts,flow/scan_reorder.tcl))
-$(eval $(call layout_stage,route,reorder,flow/route.tcl))
+$(eval $(call layout_stage,route,reorder,flow/route.tcl,flow/reroute.tcl))
 $(eval $(call layout_stage,finish,route,flow/finish.tcl,flow/handoff.tcl flow/stream.py))
-$(eval $(call layout_stage,eco,finish,flow/eco.tcl,flow/handoff.tcl flow/stream.py))
+$(eval $(call layout_stage,eco,finish,flow/eco.tcl,flow/handoff.tcl flow/stream.py flow/reroute.tcl))
 
 # Hand-off views of the final layout
 # Each corner's timing view comes from a session of its own. The abstract's whole-layer

@@ -1,6 +1,7 @@
 # Routing
 
 source flow/setup.tcl
+source flow/reroute.tcl
 
 # Leave room on the lower layers for pin access
 set_global_routing_layer_adjustment M2 0.5
@@ -44,6 +45,7 @@ check_antennas
 # Route in detail, signals on M2 to M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+reroute_violations $report_dir/route_drc.rpt route
 check_antennas
 
 # Report the stage
