@@ -23,9 +23,13 @@ set tree_options {}
 if {[info exists ::tool_tree_options]} {
     set tree_options $::tool_tree_options
 }
+# A gated branch whose registers spread over the die, such as a crossing tile buffer, was built with wires
+# of 127 to 253 um between its clock cells, and its registers were the latest on the extracted wires. A
+# limit of 100 um splits those wires alone; at 40 um the tree took half as many buffers again and its
+# insertion delay grew by 160 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 100 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
