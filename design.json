@@ -53,8 +53,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=vertical_windows",
-      "+test=whole_picture",
+      "+test=whole_picture+vertical_windows",
       "+test=latency",
       "+test=ready_drops",
       "+test=two_pictures+third_picture",

@@ -113,12 +113,13 @@ Clocking at the boundary
 The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan
 shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
 inside, in which the macros are clocked ahead of the registers. At the slow corner, in the layout of
-commit 3cae081, the registers' clock arrives 320.9 to 371.2 ps after the ``clk`` pin (mean 342.8 ps, 50.3
-ps of spread) and the macros' 197.6 to 215.7 ps after it, so the macros lead by about 137 ps. At the fast
-corner the registers' clock arrives 184.4 to 221.6 ps after the pin (mean 199.9 ps, 37.2 ps of spread) and
-the macros' 118.4 to 136.5 ps, a lead of about 75 ps. These are the project's clock check (``make
-check-clock``, derates off) on that layout (record *Five port defects mended, and the new layout*). The
-hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at each corner.
+commit f8cc5d7, the registers' clock arrives 358.7 to 411.0 ps after the ``clk`` pin (mean 377.9 ps, 52.3
+ps of spread) and the macros' 214.7 to 229.4 ps after it, so the macros lead by about 157 ps. At the fast
+corner the registers' clock arrives 203.5 to 241.3 ps after the pin (mean 216.8 ps, 37.8 ps of spread) and
+the macros' 130.1 to 138.8 ps, a lead of about 82 ps. These are the project's clock check (``make
+check-clock``, derates off) on that layout (record *Event order, the new layout and the throughput
+trials*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
+each corner.
 Balance your tree to that delay, so that the neighbouring cores' and write buffer's registers see the edge
 that the budgets assume.
 
