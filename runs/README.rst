@@ -80,3 +80,4 @@ Records
 * `Release 1.0: one make signoff from a clean checkout <11-release-1.0.rst>`_
 * `Five port defects mended, and the new layout <12-port-mends.rst>`_
 * `Event and order mends staged, their layouts, and the vertical windows measured <13-staged-mends.rst>`_
+* `Event order, the new layout and the throughput trials <14-event-order.rst>`_

@@ -41,73 +41,73 @@ those slacks, the IR drop and the power are estimates.
 
 ## Status
 
-**The RTL after release 1.0 mends four of five port defects, and its new layout is signed off except for
-the pending items.** From commit 3cae081 the configuration table holds a third picture until the current
-one is done, takes a returning owner's copy after any number of pictures, and filters pictures 4,096
-samples wide; no format or stray event is lost; and a port assembles its next side while a complete one
-waits (runs/12-port-mends.rst). Vertical-only work still misses the throughput target, so the
-`vertical_windows` run fails (first open item below).
+**The RTL of commit ed23d5f mends seven defects at the ports found after release 1.0, and its new layout
+is in its sign-off runs.** The configuration table holds a third picture until the
+current one is done, takes a returning owner's copy after any number of pictures, filters pictures 4,096
+samples wide, and drops a waiting picture when an owner offers a copy later than the latest picture
+taken; events leave in the order made, through one queue, and none is lost; each stray event names its own
+side's picture; and a port assembles its next side while a complete one waits (runs/12-port-mends.rst,
+runs/14-event-order.rst). Two throughput figures are not met, so the `whole_picture+vertical_windows` run
+fails (first open item below).
 
-The frozen build of commit 3cae081 (flow of main's build folder, every stage made by `make` from content
-equal to that commit's) had its whole sign-off run on 2026-12-24 from 19:08 to 21:10 UTC at 12 threads:
-SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending items. The late
-change on the same layout had its whole run at commit 2ec1a68 (same RTL, flow and patches) from 22:26 UTC on
-2026-12-24 to 00:37 UTC on 2026-12-25 at 8 threads: SIGNOFF OPEN, 25 checks passed, open only the same pending items, no cell moved.
-The own checks, the pin-order checks and the engine's unit test on the late change passed on both builds,
-and both hand-offs read back PASS. A clean clone rebuilt both builds to the same files; no `make signoff`
-from a clean checkout was run, and this is not a release.
+The layout of ed23d5f (runs/14-event-order.rst) is in its whole sign-off runs, by one `make signoff` on a
+clean clone of that commit. Until they end, the table above gives the sign-off figures of the layout of
+3cae081, on the RTL before the event queue (runs/12-port-mends.rst).
 
-Three more defects at the ports are mended and tested in `staged/event_mends.patch`, which is not applied:
-none of five flow runs of the patched RTL closed, so the main line keeps the RTL that has a signed-off
-layout (runs/13-staged-mends.rst).
+The own checks passed on the new frozen layout in main's build folder. This is not a release.
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
 clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
-the release bars. Its RTL has the five defects of runs/12-port-mends.rst.
+the release bars. Its RTL has the defects of runs/12-port-mends.rst and runs/14-event-order.rst.
 
 Closed: the specification, plan and review table; the Murphi models; the reference model; the full RTL
 with all 17 macros; the bench with 12 runs in CI (its coverage and mutants are open while the
-`vertical_windows` run fails); the constraints of both modes; the flow through routing, ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage, its
-own sign-off configuration and the engine's unit test on the patched copy (`make late-unit`); the tiling
-enumeration behind the two surviving control-set mutants (`make tilings`); the pin order
-(doc/pin_order.rst, checked against each build); the hand-off gathering and its read-back check
-(`make handoff`). `LINES` now reaches the engine, which refuses every value but 4 at elaboration.
+`whole_picture+vertical_windows` run fails); the constraints of both modes; the flow through routing,
+ECO, GDS and views; the own checks; CI; the late change as patches, an ECO stage, its own sign-off
+configuration and the engine's unit test on the patched copy (`make late-unit`); the tiling enumeration
+behind the two surviving control-set mutants (`make tilings`); the pin order (doc/pin_order.rst, checked
+against each build); the hand-off gathering and its read-back check (`make handoff`). `LINES` reaches the
+engine, which refuses every value but 4 at elaboration.
 
 Open:
 
 - Throughput in vertical-only work: 466, 448 and 418 segments each 1,000 cycles in the three windows
-  of the `vertical_windows` run, against 500. A port takes its next side two cycles after the last at
-  best, and a region's crossing passes hold fixed slots after its lower pass (only the right one may
-  yield for a cycle), so no schedule fills every engine slot; write-back credits also run short. In
-  the four-column window the vertical group's single write register is busy in nearly every cycle, and
-  with 22 credits the windows gave 448, 482 and 418 (runs/13-staged-mends.rst). A one-cycle port
-  turnaround and queued crossing passes were not tried. Coverage, mutants and gatesim stay open while the run fails
-  (signoff/pending); on the other eleven runs alone, coverage is 99.07% of lines and 98.99% of branches,
-  and the mutants are caught 30 of 30 and 18 of 20.
-- Neither build of the new layout has been made by `make signoff` from a clean checkout. A clean clone of
-  a4bc0fc rebuilt both builds and their views with `make` to the same files, byte for byte, as the ones
-  both whole runs judged (runs/12-port-mends.rst); the whole runs were not repeated there.
-- Found, mended only in `staged/event_mends.patch` (not laid out): two stray sides of different pictures
-  queued on one port both report the later picture in `done_pic`; a port held for its format events waits
-  while lower-numbered ports keep making errors (fixed priority); after a reset, a picture whose owner
-  offered a later copy is dropped only when that copy is later than the waiting picture's number, not the
-  latest picture taken, so a copy seven above the latest leaves it waiting for good. Five flow runs of the
-  patched RTL did not close (the best missed setup by 70 ps) (runs/13-staged-mends.rst): the floorplan closes only narrowly.
-- Events leave by kind (configuration errors, then the ports' format and stray events, then span and
-  picture events), not strictly in the order made as the Stitcher interface says; events of one port and
-  kind keep their order.
-- Hold buffers: 3,466 against an aim of 2,000. In release 1.0, about 3,000 of its 3,755 were on
-  functional paths between gated clock branches and input ports. A register tree built to a 15 ps skew
-  goal gave more hold buffers (4,238 against 3,608 at the route stage, runs/11-release-1.0.rst), so the
-  default tree was kept.
-- Global routing overflow: 14,985 tracks before repair on the new layout (8,360 in release 1.0), all
-  but 16 horizontal and with free tracks, most in the gap between the vertical group and the wall. It
-  was not removed; detailed routing leaves no violation.
-- The design holds 94,162 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
-  estimate of 48,000, with 25,077 registers, most of them in the region half-buffers and the write-back
+  of the `whole_picture+vertical_windows` run, against 500. A port takes its next side two cycles after
+  the last at best, and a region's crossing passes hold fixed slots after its lower pass (only the right
+  one may yield for a cycle), so no schedule fills every engine slot; write-back credits also run short.
+  Trials with 22 credits and a favoured port reached 497, 498 and 441 (`staged/throughput_favour.patch`,
+  which applies to e6be16b, runs/14-event-order.rst); they are not taken, since no window reaches 500
+  and the credits' 1,950 flops do not fit the frozen outline at its utilization. A one-cycle port
+  turnaround and crossing passes without fixed slots were not tried.
+- The whole 3840x2160 picture takes 3,113 cycles from its first side to its last segment, 482 segments
+  each 1,000 cycles, against 488 at release 1.0: since the assembler change of fa14531, the port that
+  sends only second sides loses engine rounds to the others. The steady window (504) meets the target.
+  The favoured port alone gave 3,043 cycles (493) on this RTL, with vertical windows of 463, 463 and 400,
+  and the refused run then failed: a late copy of a refused picture came after the next picture's
+  refusal, which the Stitcher interface answers with code 4, where the bench expects code 3. That
+  expectation of the bench depends on timing.
+- Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
+  alone, coverage is 99.09% of lines and 98.99% of branches, and the mutants are caught 30 of 30 and 18
+  of 20.
+- Hold buffers: 3,557 against an aim of 2,000, all from the route stage. In release 1.0, about
+  3,000 of its 3,755 were on functional paths between gated clock branches and input ports. A register
+  tree built to a 15 ps skew goal gave more hold buffers (4,238 against 3,608 at the route stage,
+  runs/11-release-1.0.rst), so the default tree was kept, with at most 100 um between clock cells.
+- Global routing overflow: 18,848 tracks on 10,067 gcell edges before repair (14,985 on the layout of
+  3cae081, 8,360 in release 1.0), all but 74 horizontal and with free tracks, most in the gap over the
+  vertical group's channel under the wall. It was not removed; detailed routing leaves no violation, after
+  one round of rerouting where needed.
+- The vertical group's strip write register (`u_strip_store.g_held[4]`) spreads over x 16 to 241 um
+  instead of standing beside the group; holding it in the gap made congestion worse in the old floorplan,
+  and it was not tried in the new one.
+- The design holds 94,862 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
+  estimate of 48,000, with 25,238 registers, most of them in the region half-buffers and the write-back
   queue. Only `LINES` = 4 is implemented. From the unit counts of release 1.0, `LINES` = 2 would give
   about 86,700 cells at half the throughput target and `LINES` = 8 about 101,000, over the ceiling, so
   `LINES` stays at 4 (doc/plan.rst).
+- The bench's `refused` run expects code 3 for a late copy of a refused picture. When a later picture is
+  refused before that copy arrives, the Stitcher interface gives code 4, so the run passes only while the
+  traffic keeps that order (seen with the favoured-port trial above).
 - Layouts in which a crossing point has a horizontal span on one side only (one region of the full
   height beside stacked regions) are refused with code 3.
 - After a format error the core must send the broken packet again before the next packet of that
