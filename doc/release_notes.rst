@@ -4,32 +4,29 @@ Stitcher release notes
 After release 1.0
 -----------------
 
-Status: **not released.** The RTL of commit 3cae081 mends five defects of release 1.0 at the ports, four
-of them in full (record *Five port defects mended, and the new layout*):
+Status: **not released.** The RTL of commit ed23d5f mends seven defects of release 1.0 at the ports
+(records *Five port defects mended, and the new layout* and *Event order, the new layout and the
+throughput trials*):
 
 * a configuration beyond the next picture is held until the current picture is done, even when the next
   picture, of one region, is already done;
 * a core that sat out 8 to 14 pictures has its next copy taken, not dropped with code 4;
+* after a reset, a waiting picture is dropped with code 4 when an owner offers a copy later than the latest
+  picture taken (before, a copy seven above the latest but eight above the waiting picture left it waiting
+  for good);
 * pictures 4,096 luma samples wide are filtered (heights of 4,096 and more stay refused);
-* no format (code 1) or stray (code 5) event is lost: a port's ``ready`` is held while its events wait;
-* a port assembles its next side while a complete one waits. Vertical-only work still reaches only 466,
-  448 and 418 segments each 1,000 cycles in the bench's three windows, against 500.
+* events leave in the order made, through one queue, and none is lost: a port's ``ready`` is held while
+  four of its format events wait to be queued, and a stray side waits while its port's previous stray
+  event does;
+* each stray (code 5) event names its own side's picture;
+* a port assembles its next side while a complete one waits.
 
-Its frozen build, on the same outline, pins and pin order, had a whole sign-off run with verdict SIGNOFF
-OPEN: 24 checks passed, and open are only bench, coverage, mutants and gatesim, because the vertical-window
-run fails. Setup slack +22.7 ps, hold +6.1 ps, IR drop 1.46% on VDD and 1.31% on VSS, 125.0 mW (estimates
-on the macros' typical views and stated power). The late change on it keeps pins, pin order and outline,
-moves no cell, adds 104 and removes 51, passes both equivalence proofs, and had a whole sign-off run with
-verdict SIGNOFF OPEN: 25 checks passed, and open are only the same pending items (setup +22.8 ps, hold
-+6.1 ps). Neither build has been made by ``make signoff`` from a clean checkout.
+Two throughput figures are not met: vertical-only work reaches 466, 448 and 418 segments each 1,000 cycles
+in the bench's three windows, against 500, and the whole 3840x2160 picture 482, against 488 at release 1.0
+(its steady window gives 504).
 
-Found and mended only in a staged patch, which no layout of has closed yet (record *Event and order mends
-staged, their layouts, and the vertical windows measured*): two stray sides of different pictures queued on
-one port both report the later picture in ``done_pic``; a port held for its format events waits while
-lower-numbered ports keep making errors; after a reset, a picture whose owner offered a copy seven above the
-latest picture taken waits for good, because the offer is compared with the waiting picture's number. Also
-open: events leave by kind (configuration errors, the ports' format and stray events, then span and picture
-events), not strictly in the order made.
+Its new layout, on the same outline, pins and pin order, is in its whole sign-off runs (record *Event
+order, the new layout and the throughput trials*).
 
 Release 1.0
 -----------
