@@ -113,10 +113,10 @@ Clocking at the boundary
 The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan
 shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
 inside, in which the macros are clocked ahead of the registers. At the slow corner, in the layout of
-commit f8cc5d7, the registers' clock arrives 358.7 to 411.0 ps after the ``clk`` pin (mean 377.9 ps, 52.3
-ps of spread) and the macros' 214.7 to 229.4 ps after it, so the macros lead by about 157 ps. At the fast
-corner the registers' clock arrives 203.5 to 241.3 ps after the pin (mean 216.8 ps, 37.8 ps of spread) and
-the macros' 130.1 to 138.8 ps, a lead of about 82 ps. These are the project's clock check (``make
+commit ed23d5f, the registers' clock arrives 360.6 to 407.8 ps after the ``clk`` pin (mean 380.4 ps, 47.1
+ps of spread) and the macros' 214.7 to 230.9 ps after it, so the macros lead by about 159 ps. At the fast
+corner the registers' clock arrives 206.6 to 239.8 ps after the pin (mean 219.6 ps, 33.2 ps of spread) and
+the macros' 131.5 to 140.5 ps, a lead of about 84 ps. These are the project's clock check (``make
 check-clock``, derates off) on that layout (record *Event order, the new layout and the throughput
 trials*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
 each corner.
@@ -218,7 +218,7 @@ The block's grid rises to M8 and M9, which carry the chip's power in straps 1.6 
 each supply, and the analysis feeds it from the chip's bumps at 84 VDD and 72 VSS points on those straps.
 Signals use M2 to M7, so no chip signal can be routed over the block. The static IR limit of 2% per rail is
 the block's own share, and the drop from the package down to the bumps must be budgeted at chip level.
-The layout of commit 3cae081 drops 1.46% on VDD and 1.31% on VSS for 125.0 mW in its sign-off run. These
+The layout of commit ed23d5f drops 1.36% on VDD and 1.48% on VSS for 129.0 mW in its sign-off run. These
 figures rest on the macros' stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
 whose views are typical only.
 

@@ -25,8 +25,13 @@ Two throughput figures are not met: vertical-only work reaches 466, 448 and 418 
 in the bench's three windows, against 500, and the whole 3840x2160 picture 482, against 488 at release 1.0
 (its steady window gives 504).
 
-Its new layout, on the same outline, pins and pin order, is in its whole sign-off runs (record *Event
-order, the new layout and the throughput trials*).
+Its frozen build, on the same outline, pins and pin order, made by one ``make signoff`` on a clean clone
+of ed23d5f, had a whole sign-off run with verdict SIGNOFF OPEN: 24 checks passed, and open are only
+bench, coverage, mutants and gatesim, because the ``whole_picture+vertical_windows`` run fails. Setup
+slack +35.6 ps, hold +6.1 ps, IR drop 1.36% on VDD and 1.48% on VSS, 129.0 mW (estimates on the macros'
+typical views and stated power). The late change on it adds 94 cells and removes 46, and passes both
+equivalence proofs; its whole run follows in the same command (record *Event order, the new layout and
+the throughput trials*).
 
 Release 1.0
 -----------

@@ -126,14 +126,77 @@ Setup, hold on the extracted wires      -2.8, +6.4 ps       +9.4, +6.3 ps
 Setup, hold after the ECO stage         +5.8, +7.0 ps       +9.4, +6.3 ps
 ======================================  ==================  ==================
 
-The layout of f8cc5d7: 94,862 cells after synthesis (94,162 for 3cae081), 118,474 standard cells placed,
-SLVT 14.67%, utilization 56.50% at 1.6000:1 after the scan swap, 25,238 scan flops on eight chains, 699
-chain links buffered at their source. The clock reaches the registers 358.7 to 411.0 ps after the ``clk``
-pin at the slow corner (mean 377.9 ps) and the macros 214.7 to 229.4 ps; at the fast corner 203.5 to 241.3
-ps (mean 216.8 ps) and 130.1 to 138.8 ps. Global routing overflows by 18,848 tracks on 10,067 gcell edges
-before repair (14,985 on 10,015 for 3cae081), all but 74 horizontal, most in the gap over the vertical
-group's channel (x 70 to 90 um, y 90 to 120 um); detailed routing leaves no violation. The own checks
-passed on main's build folder.
+The layout of f8cc5d7 in main's build folder: 94,862 cells after synthesis (94,162 for 3cae081), 118,474
+standard cells placed, SLVT 14.67%, utilization 56.50% at 1.6000:1 after the scan swap, 25,238 scan flops
+on eight chains, 699 chain links buffered at their source; the own checks passed on it.
+
+The signed-off layout
+---------------------
+
+The whole runs were made by one ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on a clean clone
+of ed23d5f (flow as in f8cc5d7) with an empty build folder, started at 05:53:57 UTC. Its layout is not the
+one of main's build folder: synthesis, floorplan, placement and clock tree gave the same files, byte for
+byte, but the scan reorder stage, run on the same clock-tree database, gave a different DEF (490 gate and
+2,456 leaf changes in both, chain wire 115,889 um against 115,886 um), and every later stage differed. The
+cause was not found. The stage's buffering of long chain links (72daae7) is new since the last rebuild
+that gave the same files (bb89faa). Until the cause is found, a rebuild from a clean checkout is not known
+to give the signed-off files again.
+
+======================================  ===================  ===================
+Figure (flow's own)                     main's build folder  clean clone, signed
+                                                             off
+======================================  ===================  ===================
+Setup, route stage (global routes)      -54.7 ps             -27.1 ps
+Hold buffers of the route stage         3,557                3,611
+Setup, hold on the extracted wires      +9.4, +6.3 ps        +33.1, +6.2 ps
+Setup, hold after the ECO stage         +9.4, +6.3 ps        +33.1, +6.2 ps
+Register skew, slow / fast corner       52.3 / 37.8 ps       47.1 / 33.2 ps
+Standard cells, SLVT share              118,474, 14.67%      117,811, 20.00%
+Global-routing overflow before repair   18,848 tracks on     20,417 tracks on
+                                        10,067 edges         10,037 edges
+======================================  ===================  ===================
+
+In the signed-off layout the clock reaches the registers 360.6 to 407.8 ps after the ``clk`` pin at the
+slow corner (mean 380.4 ps) and the macros 214.7 to 230.9 ps; at the fast corner 206.6 to 239.8 ps (mean
+219.6 ps) and 131.5 to 140.5 ps. Utilization is 56.50% at 1.6000:1 after the scan swap. The overflow lies
+nearly all on horizontal edges, most in the gap over the vertical group's channel (x 70 to 90 um, y 90 to
+120 um), half of it within 5 um of a macro edge; detailed routing left no violation.
+
+The frozen build's whole run (``signoff run signoff/dbf_stitcher.toml -j 8 --record``), from 06:16 to
+07:52 UTC:
+
+::
+
+    OPEN  coverage     1 of 2 items passed, 138 s
+    OPEN  bench        14 of 15 items passed, 139 s
+    OPEN  mutants      0 of 1 items passed, 259 s
+    OPEN  gatesim      22 of 24 items passed, 699 s
+    PASS  lvs          7 of 7 items passed, 718 s
+    PASS  drc          3 of 3 items passed, 1299 s
+    PASS  ir           2 of 2 items passed, 1980 s
+    PASS  slack        36 of 36 items passed, 2031 s
+    PASS  sdc          22 of 22 items passed, 5299 s
+    PASS  routing      5 of 5 items passed, 5770 s
+    PASS  goals        3 of 3 items passed, 0 s
+    slack setup/func/SS 0.035562 ns, u_tracker.plan[196]$_DFFE_PP_/QN to g_ingress[0].u_ingress.u_record_gate.u_icg/ENA
+    slack hold/func/FF 0.006083 ns, u_tracker.plan[55]$_DFFE_PP_/QN to g_ingress[2].u_ingress.queue_data[7]$_DFFE_PP_/SI
+    ir drop/VDD 1.3631 % (at most 2), ir drop/VSS 1.475 % (at most 2)
+    power total 129 mW on the run test=workload, mode func, corner TT
+    SIGNOFF OPEN dbf_stitcher (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack +35.6 ps (3cae081: +22.7), hold +6.1 ps (+6.1), IR drop 1.36% on VDD and 1.48% on VSS
+(1.46% and 1.31%), 129.0 mW (125.0), all on the macros' typical views and stated power, so estimates. The
+open checks are the pending items alone: the ``whole_picture+vertical_windows`` run on the RTL and on both
+netlists, and coverage and mutants, which cannot run while it fails. ``--record`` wrote the frozen build's
+figures to runs/signoff.csv. The own checks passed on the clone's build: SLVT 20.00% of 117,811 standard
+cells, utilization 56.50%, register skew 47.1 ps (slow) and 33.2 ps (fast), 867 pins on their edges, the
+four-state reset check, and a shift through all eight chains of 3,154 or 3,155 flops.
+
+The late change on this layout: 1,101 cells read the side flags, 94 cells added (2 ties), 46 removed, 107
+nets routed again, flow setup +33.1 ps and hold +6.2 ps, and both equivalence proofs pass.
+
+CI (``.ci/run`` on a clean clone of ed23d5f, HOME empty) passed in 13 minutes 40 seconds.
 
 The throughput trials
 ---------------------

@@ -62,6 +62,10 @@ Port mends, late change   2ec1a68      sign-off         +22.8 ps    0          +
 Event mends, five         (staged      ECO at best      -70.1 ps    --         +6.0 ps     23,598 tracks on    0 router    --
 layouts                   patch on     (setup missed    (flow,                 (flow)      10,159 edges        with P4's
                           2ec1a68)     in all)          after ECO)                         (unchanged flow)    region
+Event order, frozen       ed23d5f      sign-off         +35.6 ps    0          +6.1 ps     20,417 tracks on    0 router,   40,201 um2
+                          (clean       (frozen build    (sign-off)             (sign-off)  10,037 edges        deck pass
+                          clone)       OPEN, pending                                       before repair
+                                       items only)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records

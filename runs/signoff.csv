@@ -5,19 +5,19 @@ dbf_stitcher,bench_picture_segments_per_kcycle,482
 dbf_stitcher,bench_segments_per_kcycle,504
 dbf_stitcher,bench_window_end_ns,2754
 dbf_stitcher,bench_window_start_ns,373
-dbf_stitcher,cell_area_um2,18336.4
+dbf_stitcher,cell_area_um2,18844.7
 dbf_stitcher,core_area_um2,66664
 dbf_stitcher,die_area_um2,67815
 dbf_stitcher,excepted_endpoints,20
 dbf_stitcher,exceptions,5
-dbf_stitcher,hold_slack_ns,0.006096
+dbf_stitcher,hold_slack_ns,0.006083
 dbf_stitcher,max_delays_ns,1
 dbf_stitcher,period_ns,1
-dbf_stitcher,power_mw,124.983
-dbf_stitcher,setup_slack_ns,0.022731
-dbf_stitcher,synth_cells,94162
-dbf_stitcher,timed_endpoints,130192
-dbf_stitcher,wire_length_um,1.75764e+06
+dbf_stitcher,power_mw,129.044
+dbf_stitcher,setup_slack_ns,0.035562
+dbf_stitcher,synth_cells,94862
+dbf_stitcher,timed_endpoints,131012
+dbf_stitcher,wire_length_um,1.94366e+06
 dbf_stitcher_late,bench_cycles,3113
 dbf_stitcher_late,bench_latency_max_cycles,15
 dbf_stitcher_late,bench_picture_segments_per_kcycle,482

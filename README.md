@@ -9,40 +9,40 @@ block on one clock at 1.0 GHz, with 17 SRAM macros.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placement of commit 3cae081: the north wall of twelve horizontal-lane macros, the
-vertical group south-west of centre, the write-back register's band along the south edge east of centre,
-ingress pins west and east, write-back pins south and event pins north.
+The picture shows the placement of commit ed23d5f: the north wall of twelve horizontal-lane macros, the
+vertical group in the south-west, in line with the wall's west edge, the write-back register's band along
+the south edge east of centre, ingress pins west and east, write-back pins south and event pins north.
 
 ## Targets and results
 
-Measured on the frozen layout of commit 3cae081, in its whole sign-off run (runs/12-port-mends.rst,
+Measured on the frozen layout of commit ed23d5f, in its whole sign-off run (runs/14-event-order.rst,
 verdict SIGNOFF OPEN with only the pending items open), unless the row says otherwise. Paths that touch
 the SRAM macros rest on their typical-only timing views, and the macros' power is the limits' figure, so
 those slacks, the IR drop and the power are estimates.
 
 | target | limit | measured |
 | --- | --- | --- |
-| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +22.7 ps |
+| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +35.6 ps |
 | Hold, every mode and corner | >= 0 | +6.1 ps |
 | Scan shift, `shift` | 100 MHz | timed in the same run, passes; a shift through all eight chains passes (`make own-checks`) |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files; the sdc check passes |
-| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 504 in the workload's steady window, 482 over the whole 3840x2160 picture; **not met** in the vertical-only windows: 466, 448 and 418 |
+| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 504 in the workload's steady window; **not met** over the whole 3840x2160 picture (482, against 488 at release 1.0) and in the vertical-only windows (466, 448 and 418) |
 | Uncontended latency | 15 cycles | 15 |
 | Port budgets | ingress 400 ps, write-back 550/500 ps, events 500 ps | slack, sdc and constrained checks pass |
-| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.3% after scan |
+| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.5% after scan |
 | Routing layers | signals M1 to M7 | signals on M2 to M7, grid on M1, M2, M5 to M9 |
-| SLVT share | at most 32% | 10.32% of 114,709 cells |
-| Static IR drop | 2% per rail | VDD 1.46%, VSS 1.31% |
-| Power | | 125.0 mW (estimate) |
-| Size | about 48,000 cells (ceiling 96,000) | 94,162 after synthesis, 114,709 after layout (see doc/plan.rst, Choice of `LINES`) |
-| Hold buffers | | 3,466, all from the route stage |
+| SLVT share | at most 32% | 20.00% of 117,811 cells |
+| Static IR drop | 2% per rail | VDD 1.36%, VSS 1.48% |
+| Power | | 129.0 mW (estimate) |
+| Size | about 48,000 cells (ceiling 96,000) | 94,862 after synthesis, 117,811 after layout (see doc/plan.rst, Choice of `LINES`) |
+| Hold buffers | | 3,611, all from the route stage |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (commit 2ec1a68, layout of 3cae081): SIGNOFF OPEN, 25 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 104 added, 51 removed; setup +22.8 ps, hold +6.1 ps |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | on the new layout: 94 cells added, 46 removed, both equivalence proofs pass, flow setup +33.1 ps and hold +6.2 ps; its whole run is under way (the last one, SIGNOFF OPEN with the pending items only, was on the layout of 3cae081) |
 
 ## Status
 
-**The RTL of commit ed23d5f mends seven defects at the ports found after release 1.0, and its new layout
-is in its sign-off runs.** The configuration table holds a third picture until the
+**The RTL of commit ed23d5f mends seven defects at the ports found after release 1.0, and the frozen build
+of its new layout is signed off except for the pending items.** The configuration table holds a third picture until the
 current one is done, takes a returning owner's copy after any number of pictures, filters pictures 4,096
 samples wide, and drops a waiting picture when an owner offers a copy later than the latest picture
 taken; events leave in the order made, through one queue, and none is lost; each stray event names its own
@@ -50,11 +50,12 @@ side's picture; and a port assembles its next side while a complete one waits (r
 runs/14-event-order.rst). Two throughput figures are not met, so the `whole_picture+vertical_windows` run
 fails (first open item below).
 
-The layout of ed23d5f (runs/14-event-order.rst) is in its whole sign-off runs, by one `make signoff` on a
-clean clone of that commit. Until they end, the table above gives the sign-off figures of the layout of
-3cae081, on the RTL before the event queue (runs/12-port-mends.rst).
-
-The own checks passed on the new frozen layout in main's build folder. This is not a release.
+One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of ed23d5f with an empty build
+folder built both builds and ran the frozen build's whole sign-off from 06:16 to 07:52 UTC on
+2026-12-25: SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending
+items. The own checks passed on that build. The late build's whole run follows in the same command. The
+clone's scan reorder differed from that of main's build folder on the same clock-tree database, so the
+layouts differ (open item below). This is not a release.
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
 clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
@@ -89,12 +90,16 @@ Open:
 - Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
   alone, coverage is 99.09% of lines and 98.99% of branches, and the mutants are caught 30 of 30 and 18
   of 20.
-- Hold buffers: 3,557 against an aim of 2,000, all from the route stage. In release 1.0, about
+- A rebuild is not known to repeat the layout: main's build folder and the clean clone gave the same files
+  up to the clock tree, but different scan reorders from the same clock-tree database (chain wire 115,886
+  against 115,889 um), and so different layouts (after the ECO stage +9.4 against +33.1 ps). The cause
+  was not found (runs/14-event-order.rst).
+- Hold buffers: 3,611 against an aim of 2,000, all from the route stage. In release 1.0, about
   3,000 of its 3,755 were on functional paths between gated clock branches and input ports. A register
   tree built to a 15 ps skew goal gave more hold buffers (4,238 against 3,608 at the route stage,
   runs/11-release-1.0.rst), so the default tree was kept, with at most 100 um between clock cells.
-- Global routing overflow: 18,848 tracks on 10,067 gcell edges before repair (14,985 on the layout of
-  3cae081, 8,360 in release 1.0), all but 74 horizontal and with free tracks, most in the gap over the
+- Global routing overflow: 20,417 tracks on 10,037 gcell edges before repair (14,985 on the layout of
+  3cae081, 8,360 in release 1.0), all but 44 horizontal and with free tracks, most in the gap over the
   vertical group's channel under the wall. It was not removed; detailed routing leaves no violation, after
   one round of rerouting where needed.
 - The vertical group's strip write register (`u_strip_store.g_held[4]`) spreads over x 16 to 241 um
