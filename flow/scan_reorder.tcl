@@ -182,7 +182,8 @@ proc buffer_link {net x y} {
 }
 
 # Order each chain and link it again
-set chain_file [open $build_dir/scan_chains.tsv w]
+# The new order goes to a file of its own, because this stage reads the stitch's chains on every run.
+set chain_file [open $build_dir/scan_order.tsv w]
 puts $chain_file "chain\tposition\tinstance"
 set wire_length 0
 set crossings 0

@@ -137,10 +137,15 @@ The whole runs were made by one ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--r
 of ed23d5f (flow as in f8cc5d7) with an empty build folder, started at 05:53:57 UTC. Its layout is not the
 one of main's build folder: synthesis, floorplan, placement and clock tree gave the same files, byte for
 byte, but the scan reorder stage, run on the same clock-tree database, gave a different DEF (490 gate and
-2,456 leaf changes in both, chain wire 115,889 um against 115,886 um), and every later stage differed. The
-cause was not found. The stage's buffering of long chain links (72daae7) is new since the last rebuild
-that gave the same files (bb89faa). Until the cause is found, a rebuild from a clean checkout is not known
-to give the signed-off files again.
+2,456 leaf changes in both, chain wire 115,889 um against 115,886 um), and every later stage differed.
+
+The cause was in the reorder stage: it read the chains' members from ``scan_chains.tsv``, which the stitch
+stage writes, and then wrote its own order over that file. Run again without the stitch, as in main's
+build folder when only the clock tree had changed, it read the order of its own earlier run, an input
+outside its key, and the order of its input decides ties. The stage now writes its order to
+``scan_order.tsv``. A second clean clone, of ed23d5f with that change, made the frozen build (``make eco``,
+08:28 to 08:43 UTC) and gave the signed-off clone's reorder and route DEFs and its final DEF, GDS,
+netlist and SPEF, byte for byte, with the same flow figures.
 
 ======================================  ===================  ===================
 Figure (flow's own)                     main's build folder  clean clone, signed

@@ -53,9 +53,9 @@ fails (first open item below).
 One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of ed23d5f with an empty build
 folder built both builds and ran the frozen build's whole sign-off from 06:16 to 07:52 UTC on
 2026-12-25: SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending
-items. The own checks passed on that build. The late build's whole run follows in the same command. The
-clone's scan reorder differed from that of main's build folder on the same clock-tree database, so the
-layouts differ (open item below). This is not a release.
+items. The own checks passed on that build. The late build's whole run follows in the same command.
+Another clean clone, with the scan reorder's file fix of the next commit, rebuilt the frozen layout to the
+same final DEF, GDS, netlist and SPEF, byte for byte (runs/14-event-order.rst). This is not a release.
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
 clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
@@ -90,10 +90,6 @@ Open:
 - Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
   alone, coverage is 99.09% of lines and 98.99% of branches, and the mutants are caught 30 of 30 and 18
   of 20.
-- A rebuild is not known to repeat the layout: main's build folder and the clean clone gave the same files
-  up to the clock tree, but different scan reorders from the same clock-tree database (chain wire 115,886
-  against 115,889 um), and so different layouts (after the ECO stage +9.4 against +33.1 ps). The cause
-  was not found (runs/14-event-order.rst).
 - Hold buffers: 3,611 against an aim of 2,000, all from the route stage. In release 1.0, about
   3,000 of its 3,755 were on functional paths between gated clock branches and input ports. A register
   tree built to a 15 ps skew goal gave more hold buffers (4,238 against 3,608 at the route stage,
