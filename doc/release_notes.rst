@@ -30,8 +30,10 @@ of ed23d5f, had a whole sign-off run with verdict SIGNOFF OPEN: 24 checks passed
 bench, coverage, mutants and gatesim, because the ``whole_picture+vertical_windows`` run fails. Setup
 slack +35.6 ps, hold +6.1 ps, IR drop 1.36% on VDD and 1.48% on VSS, 129.0 mW (estimates on the macros'
 typical views and stated power). The late change on it adds 94 cells and removes 46, and passes both
-equivalence proofs; its whole run follows in the same command (record *Event order, the new layout and
-the throughput trials*).
+equivalence proofs, moves no cell, keeps pins, pin order and outline, and had a whole sign-off run with
+verdict SIGNOFF OPEN: 25 checks passed, and open are only the same pending items (setup +35.7 ps, hold +6.1
+ps). Both builds come from one ``make signoff`` on a clean checkout, which ended with exit status 0 (record
+*Event order, the new layout and the throughput trials*).
 
 Release 1.0
 -----------

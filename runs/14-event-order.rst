@@ -199,7 +199,29 @@ cells, utilization 56.50%, register skew 47.1 ps (slow) and 33.2 ps (fast), 867 
 four-state reset check, and a shift through all eight chains of 3,154 or 3,155 flops.
 
 The late change on this layout: 1,101 cells read the side flags, 94 cells added (2 ties), 46 removed, 107
-nets routed again, flow setup +33.1 ps and hold +6.2 ps, and both equivalence proofs pass.
+nets routed again, flow setup +33.1 ps and hold +6.2 ps, and both equivalence proofs pass. Its whole run
+(``signoff run signoff/dbf_stitcher_late.toml -j 8 --record``) followed in the same command, from 07:52 to
+09:33 UTC:
+
+::
+
+    PASS  frozen       3 of 3 items passed, 477 s
+    PASS  slack        36 of 36 items passed, 2006 s
+    PASS  sdc          22 of 22 items passed, 5495 s
+    PASS  routing      5 of 5 items passed, 6074 s
+    PASS  goals        4 of 4 items passed, 0 s
+    goals cells_moved 0 (at most 3441), bench_segments_per_kcycle 504 (at least 500), die_area_um2 67815
+    slack setup/func/SS 0.035664 ns, slack hold/func/FF 0.006083 ns
+    ir drop/VDD 1.3631 %, ir drop/VSS 1.4751 %, power total 129.1 mW
+    SIGNOFF OPEN dbf_stitcher_late (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+Pins, pin order and outline are unchanged and no cell moved. The command then ran the own checks on both
+builds (all pass; the late build has SLVT 20.01% of 117,859 cells and the same register skew), the
+engine's unit test on the late change (3,997 passes, no failure), the pin-order checks on both builds,
+and ``make handoff-gather``, whose read-back passed for both hand-offs, each with this session's whole
+run as its sign-off summary. It ended with exit status 0 at 09:42:39 UTC. ``--record`` wrote both builds'
+figures to runs/signoff.csv.
 
 CI (``.ci/run`` on a clean clone of ed23d5f, HOME empty) passed in 13 minutes 40 seconds.
 

@@ -66,6 +66,10 @@ Event order, frozen       ed23d5f      sign-off         +35.6 ps    0          +
                           (clean       (frozen build    (sign-off)             (sign-off)  10,037 edges        deck pass
                           clone)       OPEN, pending                                       before repair
                                        items only)
+Event order, late change  ed23d5f      sign-off         +35.7 ps    0          +6.1 ps     --                  0 router,   --
+                          (clean       (late build      (sign-off)             (sign-off)                      deck pass
+                          clone)       OPEN, pending
+                                       items only)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records

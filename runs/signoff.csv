@@ -24,16 +24,16 @@ dbf_stitcher_late,bench_picture_segments_per_kcycle,482
 dbf_stitcher_late,bench_segments_per_kcycle,504
 dbf_stitcher_late,bench_window_end_ns,2754
 dbf_stitcher_late,bench_window_start_ns,373
-dbf_stitcher_late,cell_area_um2,18340.5
+dbf_stitcher_late,cell_area_um2,18848.9
 dbf_stitcher_late,core_area_um2,66664
 dbf_stitcher_late,die_area_um2,67815
 dbf_stitcher_late,excepted_endpoints,20
 dbf_stitcher_late,exceptions,5
-dbf_stitcher_late,hold_slack_ns,0.006096
+dbf_stitcher_late,hold_slack_ns,0.006083
 dbf_stitcher_late,max_delays_ns,1
 dbf_stitcher_late,period_ns,1
-dbf_stitcher_late,power_mw,125.011
-dbf_stitcher_late,setup_slack_ns,0.022812
-dbf_stitcher_late,synth_cells,93590
-dbf_stitcher_late,timed_endpoints,130192
-dbf_stitcher_late,wire_length_um,1.75875e+06
+dbf_stitcher_late,power_mw,129.077
+dbf_stitcher_late,setup_slack_ns,0.035664
+dbf_stitcher_late,synth_cells,94981
+dbf_stitcher_late,timed_endpoints,131012
+dbf_stitcher_late,wire_length_um,1.94507e+06

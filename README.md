@@ -37,12 +37,12 @@ those slacks, the IR drop and the power are estimates.
 | Size | about 48,000 cells (ceiling 96,000) | 94,862 after synthesis, 117,811 after layout (see doc/plan.rst, Choice of `LINES`) |
 | Hold buffers | | 3,611, all from the route stage |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | on the new layout: 94 cells added, 46 removed, both equivalence proofs pass, flow setup +33.1 ps and hold +6.2 ps; its whole run is under way (the last one, SIGNOFF OPEN with the pending items only, was on the layout of 3cae081) |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (clean clone of ed23d5f): SIGNOFF OPEN, 25 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 94 added, 46 removed; setup +35.7 ps, hold +6.1 ps |
 
 ## Status
 
-**The RTL of commit ed23d5f mends seven defects at the ports found after release 1.0, and the frozen build
-of its new layout is signed off except for the pending items.** The configuration table holds a third picture until the
+**The RTL of commit ed23d5f mends seven defects at the ports found after release 1.0, and both builds of its
+new layout are signed off except for the pending items.** The configuration table holds a third picture until the
 current one is done, takes a returning owner's copy after any number of pictures, filters pictures 4,096
 samples wide, and drops a waiting picture when an owner offers a copy later than the latest picture
 taken; events leave in the order made, through one queue, and none is lost; each stray event names its own
@@ -53,7 +53,10 @@ fails (first open item below).
 One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of ed23d5f with an empty build
 folder built both builds and ran the frozen build's whole sign-off from 06:16 to 07:52 UTC on
 2026-12-25: SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending
-items. The own checks passed on that build. The late build's whole run follows in the same command.
+items. The late build's whole run followed in the same command, from 07:52 to 09:33 UTC: SIGNOFF OPEN, 25
+checks passed, open only the same pending items, no cell moved. The own checks, the pin-order checks and
+the engine's unit test on the late change passed on both builds, and both hand-offs read back PASS; the
+command ended with exit status 0 at 09:42 UTC.
 Another clean clone, with the scan reorder's file fix of the next commit, rebuilt the frozen layout to the
 same final DEF, GDS, netlist and SPEF, byte for byte (runs/14-event-order.rst). This is not a release.
 
