@@ -87,9 +87,7 @@ Open:
   each 1,000 cycles, against 488 at release 1.0: since the assembler change of fa14531, the port that
   sends only second sides loses engine rounds to the others. The steady window (504) meets the target.
   The favoured port alone gave 3,043 cycles (493) on this RTL, with vertical windows of 463, 463 and 400,
-  and the refused run then failed: a late copy of a refused picture came after the next picture's
-  refusal, which the Stitcher interface answers with code 4, where the bench expects code 3. That
-  expectation of the bench depends on timing.
+  and the `refused` run then failed on the timing-dependent expectation listed below.
 - Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
   alone, coverage is 99.09% of lines and 98.99% of branches, and the mutants are caught 30 of 30 and 18
   of 20.
@@ -111,7 +109,8 @@ Open:
   `LINES` stays at 4 (doc/plan.rst).
 - The bench's `refused` run expects code 3 for a late copy of a refused picture. When a later picture is
   refused before that copy arrives, the Stitcher interface gives code 4, so the run passes only while the
-  traffic keeps that order (seen with the favoured-port trial above).
+  traffic keeps that order. The favoured-port trial above moved the traffic so that a late copy of
+  picture 1 came after picture 2's refusal, and the block's code 4 failed the run.
 - Layouts in which a crossing point has a horizontal span on one side only (one region of the full
   height beside stacked regions) are refused with code 3.
 - After a format error the core must send the broken packet again before the next packet of that
