@@ -14,6 +14,7 @@ module dbf_stitcher_tb;
     int segment;
     bit side;
     bit last;
+    bit format_error;
   } beat_t;
 
   typedef struct {
@@ -205,6 +206,11 @@ module dbf_stitcher_tb;
   int stray_made [4][$];
   int latest_made = -1;
   int order_worst = 0;
+
+  // Order of each port's own format and stray events
+  bit port_order_check = 0;
+  int port_latest_made [4] = '{-1, -1, -1, -1};
+  int port_order_worst = 0;
 
   // Random numbers from a seeded xorshift
   function automatic int unsigned next_random();
@@ -440,7 +446,7 @@ module dbf_stitcher_tb;
 
   // Beats of a core
   function automatic void push_beat(int port, logic [127:0] data, logic [1:0] kind, int not_before,
-                                    int picture, int segment, bit side, bit last);
+                                    int picture, int segment, bit side, bit last, bit format_error = 0);
     beat_t b;
     b.data = data;
     b.kind = kind;
@@ -449,6 +455,7 @@ module dbf_stitcher_tb;
     b.segment = segment;
     b.side = side;
     b.last = last;
+    b.format_error = format_error;
     port_queue[port].push_back(b);
   endfunction
 
@@ -469,8 +476,18 @@ module dbf_stitcher_tb;
   function automatic void queue_format_errors(int port, logic [127:0] record, int count, int not_before);
     for (int i = 0; i < count; i++) begin
       push_beat(port, record, 2'd1, not_before, -1, -1, 0, 0);
-      push_beat(port, 128'h0, 2'd3, not_before, -1, -1, 0, 0);
+      push_beat(port, 128'h0, 2'd3, not_before, -1, -1, 0, 0, 1);
       expect_error(1, -1, port);
+    end
+  endfunction
+
+  // Records back to back, each after the first a format error of the port, as it breaks the side that the one
+  // before opened
+  function automatic void queue_record_run(int port, logic [127:0] record, int count, int not_before);
+    for (int i = 0; i < count; i++) begin
+      push_beat(port, record, 2'd1, not_before, -1, -1, 0, 0, i > 0);
+      if (i > 0)
+        expect_error(1, -1, port);
     end
   endfunction
 
@@ -601,9 +618,9 @@ module dbf_stitcher_tb;
           if (picture_port_beats[b.picture][n] == 2 + ENTRY_DATA_BEATS && picture_entry_cycle[b.picture] < 0)
             picture_entry_cycle[b.picture] = cycle;
         end
-        if (order_check && b.kind == 2'd3)
+        if ((order_check || port_order_check) && b.format_error)
           format_made[n].push_back(cycle);
-        if (order_check && b.last && b.picture < 0)
+        if ((order_check || port_order_check) && b.last && b.picture < 0)
           stray_made[n].push_back(cycle);
         if (b.kind == 2'd0 && b.picture >= 0) begin
           picture_config_cycle[b.picture] = cycle;
@@ -1059,10 +1076,47 @@ module dbf_stitcher_tb;
                         format_made[n].size(), stray_made[n].size()));
   endfunction
 
+  // A stray side is judged a cycle after its last beat is accepted and a format error two cycles after its beat,
+  // so the events of beats a cycle apart can be made in one cycle
+  localparam int PORT_ORDER_SLACK = 1;
+
+  // Check that a port's event made in cycle made leaves after every event of that port made more than
+  // PORT_ORDER_SLACK cycles before it
+  function automatic void check_port_order(int port, int made, string what);
+    if (port_latest_made[port] - made > port_order_worst)
+      port_order_worst = port_latest_made[port] - made;
+    if (port_latest_made[port] > made + PORT_ORDER_SLACK)
+      error($sformatf("%s, made in cycle %0d, left after an event of port %0d made in cycle %0d", what, made, port,
+                      port_latest_made[port]));
+    if (made > port_latest_made[port])
+      port_latest_made[port] = made;
+  endfunction
+
+  function automatic void port_order_begin();
+    port_order_check = 1;
+    port_latest_made = '{-1, -1, -1, -1};
+    port_order_worst = 0;
+    foreach (format_made[n]) begin
+      format_made[n].delete();
+      stray_made[n].delete();
+    end
+  endfunction
+
+  function automatic void port_order_end(string name);
+    port_order_check = 0;
+    $display("%s: events left at most %0d cycles behind an event of their port made after them", name,
+             port_order_worst);
+    foreach (format_made[n])
+      if (format_made[n].size() > 0 || stray_made[n].size() > 0)
+        error($sformatf("%s: port %0d has %0d format and %0d stray events that never left", name, n,
+                        format_made[n].size(), stray_made[n].size()));
+  endfunction
+
   // Event checks
   function automatic void observe_events();
     int p;
     int found;
+    int made_cycle;
     string what;
     if (done_valid !== 1'b1)
       return;
@@ -1084,10 +1138,15 @@ module dbf_stitcher_tb;
       $display("cycle %0d: error event code %0d, picture %0d, port field %0d, as expected", cycle, done_code,
                done_pic, done_x);
       expected_errors.delete(found);
-      if (order_check && done_code == 4'd1 && format_made[done_x].size() > 0)
-        check_order(format_made[done_x].pop_front(), what);
-      if (order_check && done_code == 4'd5 && stray_made[done_x].size() > 0)
-        check_order(stray_made[done_x].pop_front(), what);
+      made_cycle = -1;
+      if ((order_check || port_order_check) && done_code == 4'd1 && format_made[done_x].size() > 0)
+        made_cycle = format_made[done_x].pop_front();
+      if ((order_check || port_order_check) && done_code == 4'd5 && stray_made[done_x].size() > 0)
+        made_cycle = stray_made[done_x].pop_front();
+      if (made_cycle >= 0 && order_check)
+        check_order(made_cycle, what);
+      if (made_cycle >= 0 && port_order_check)
+        check_port_order(int'(done_x), made_cycle, what);
 
       // Free the entry of a refused or dropped picture; a late copy of the last one refused has none
       if (done_code >= 2 && done_code <= 4) begin
@@ -1728,6 +1787,79 @@ module dbf_stitcher_tb;
     end
     wait_finished(20000);
     order_end("stray pictures");
+  endtask
+
+  // A stray side ahead of a flood: in a 128x128 picture split 2x2, cores 0, 2 and 3 each send 30 to 60 records
+  // back to back and then their sides. Once they are into their runs, core 1 sends 8 records, a side of picture
+  // P+3, which has no configuration, then 30 to 60 records and a kind 3 beat. Each record after the first of a
+  // run is a format error, and so is the beat that ends the run. Core 1's stray event leaves after the format
+  // events of its earlier beats and ahead of those of its later beats, however long the run.
+  task automatic test_stray_before_flood();
+    int p;
+    int start;
+    int count;
+    int stray_pic;
+    int first_side;
+    int backlog [4];
+    logic [127:0] record;
+    logic [127:0] stray_record;
+    logic [255:0] strip;
+
+    p = add_picture(grid_2x2(next_picture_number(), 128, 128, 64, 64), default_profile(seed + 68), PICTURE_ACTIVE);
+    stray_pic = (pictures[p].cfg.pic + 3) % 16;
+    $display("stray before flood: core 1 sends a side of picture %0d, not configured, between runs of records",
+             stray_pic);
+    port_order_begin();
+    start = cycle + 2;
+    for (int core = 0; core < 4; core++) begin
+      queue_config(core, p, start);
+      if (core == 1)
+        continue;
+
+      // Queue the run and the sides, whose first record breaks the run's last side
+      plan_core(pictures[p], core, ORDER_INTERLEAVE);
+      record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
+      count = random_range(30, 60);
+      queue_record_run(core, record, count, start);
+      first_side = port_queue[core].size();
+      foreach (planned_segments[i])
+        queue_side(core, p, planned_segments[i], planned_sides[i], start);
+      port_queue[core][first_side].format_error = 1;
+      expect_error(1, -1, core);
+      backlog[core] = port_queue[core].size() - 10;
+      $display("stray before flood: core %0d sends %0d records", core, count);
+    end
+
+    // Wait until the configuration and eight records of cores 0, 2 and 3 are in
+    while (port_queue[0].size() > backlog[0] || port_queue[2].size() > backlog[2]
+           || port_queue[3].size() > backlog[3])
+      @(posedge clk);
+
+    // Queue core 1's first run, the stray side, whose record breaks that run's last side, and the second run
+    // The first run's events still wait when the stray side is taken. Without them the stray event can enter
+    // in the cycles before the second run's first error, ahead of the events it must be checked against.
+    plan_core(pictures[p], 1, ORDER_INTERLEAVE);
+    record = pack_record(pictures[p].side_record(planned_segments[0], planned_sides[0]));
+    strip = pictures[p].side_strip(planned_segments[0], planned_sides[0]);
+    stray_record = record;
+    stray_record[3:0] = 4'(stray_pic);
+    count = random_range(30, 60);
+    queue_record_run(1, record, 8, 0);
+    push_beat(1, stray_record, 2'd1, 0, -1, -1, 0, 0, 1);
+    push_beat(1, strip[127:0], 2'd2, 0, -1, -1, 0, 0);
+    push_beat(1, strip[255:128], 2'd2, 0, -1, -1, 0, 1);
+    expect_error(1, -1, 1);
+    expect_error(5, stray_pic, 1);
+    queue_record_run(1, record, count, 0);
+    push_beat(1, 128'h0, 2'd3, 0, -1, -1, 0, 0, 1);
+    expect_error(1, -1, 1);
+    foreach (planned_segments[i])
+      queue_side(1, p, planned_segments[i], planned_sides[i], 0);
+    $display("stray before flood: core 1 sends 8 records, the stray side and %0d records from cycle %0d", count,
+             cycle);
+
+    wait_finished(20000);
+    port_order_end("stray before flood");
   endtask
 
   // A skipped picture: after a reset, picture N of cores 0 and 1 has core 0's copy, and picture N+1 of core 2
@@ -2790,6 +2922,7 @@ module dbf_stitcher_tb;
       "event_order": test_event_order();
       "span_order": test_span_order();
       "stray_pictures": test_stray_pictures();
+      "stray_before_flood": test_stray_before_flood();
       "skipped_picture": test_skipped_picture();
       "tile_record_order": test_tile_record_order();
       "wide_picture": test_wide_picture();
