@@ -192,7 +192,9 @@ Events
 ------
 
 ``done_valid`` is high for one cycle for each event and has no back-pressure, so capture it in every cycle.
-Events are queued inside in the order made and leave one a cycle.
+Events are queued inside and leave one a cycle in the order made, except that an event can wait at its
+source for up to 129 cycles (a port's format and stray events wait for their port's turn) and so leave
+after events made up to 129 cycles later.
 
 ==========  ==============================================================================
 Kind        Meaning

@@ -284,9 +284,13 @@ when it is flushed and may follow beats of later passes. The write buffer must n
 Events
 ------
 
-An event is one cycle of ``done_valid``. Events are queued inside in the order made and leave one a cycle.
-A port's ``ready`` is held low while four of its format events wait to be queued, and a stray side waits
-in its assembler while the port's previous stray event waits, so no event is lost.
+An event is one cycle of ``done_valid``. Events are queued inside and leave one a cycle in the order made,
+except that an event can wait at its source for up to 129 cycles (a port's format and stray events wait for
+their port's turn) and so leave after events made up to 129 cycles later. Each port's own events leave in
+the order made. A format event is made when its beat reaches the port's assembler, which can be later than
+the beat's acceptance while a side waits there. A port's ``ready`` is held low while four of its format
+events wait to be queued, and a stray side waits in its assembler while the port's previous stray event
+waits, so no event is lost.
 
 ==========  =====================  ===========================================================
 Kind        Position               Meaning
@@ -430,7 +434,7 @@ Refused or dropped configuration           Error event; the picture's data is ac
 Write-back held not ready                  Beats wait in the write-back queue; when it is full the
                                            stitcher issues no filter pass, the assemblers fill, and the
                                            ports' ``ready`` falls. No beat is lost or repeated.
-Two events in one cycle                    Both are queued; they leave one a cycle in the order made.
+Two events in one cycle                    Both are queued and leave one a cycle (see Events).
 =========================================  ==========================================================
 
 Two pictures may be in flight: the stitcher keeps the configurations of the current and the next picture,

@@ -1081,14 +1081,17 @@ module boundary_tracker
     end
   end
 
-  // Events in the order made
-  // A source puts a token into one queue in the cycle that it makes its event, and the head token's event
-  // leaves, one a cycle. The queue takes a token from each of four lanes a cycle: the configuration table's
-  // errors, the ports' format and stray events, one span and one picture. The ports take turns for their lane,
-  // and an event that cannot enter yet waits at its source, so its place in the order may slip by a few
-  // cycles. A picture's done event is made only once its span events have left, and retires the entry then,
-  // so no entry is freed under a waiting span token; a dropped entry is not taken again while its span tokens
-  // wait.
+  // Event queue
+  // The queue takes a token from each of four lanes a cycle (the configuration table's errors, the ports'
+  // format and stray events, one span, one picture) while four places are free, so every lane has a turn at
+  // least every fourth cycle, and the head token's event leaves, one a cycle. An event that cannot enter waits
+  // at its source. The ports take turns for their lane and send their own events in the order made, and at
+  // most eight wait at a port (seven format events and a stray), so a port's event enters within 31 turns and
+  // 129 cycles of its beat reaching the assembler (two register stages, three cycles for the queue to drain to
+  // its threshold, 31 turns of up to four cycles). No other source waits as long. An event can therefore leave
+  // after events made up to 129 cycles later. A picture's done event is made only once its span events have
+  // left, and retires the entry then, so no entry is freed under a waiting span token; a dropped entry is not
+  // taken again while its span tokens wait.
   localparam int EVENT_DEPTH = 16;
   localparam logic [1:0] TOKEN_PORT = 2'd0;
   localparam logic [1:0] TOKEN_CONFIG = 2'd1;
@@ -1111,6 +1114,7 @@ module boundary_tracker
   logic [2:0] push_count;
   logic [3:0][2:0] format_count;
   logic [3:0][3:0] stray_pic;
+  logic [3:0][2:0] stray_ahead;
   logic [2:0] config_count;
   logic [1:0] port_turn;
   logic [1:0] event_port;
@@ -1144,12 +1148,13 @@ module boundary_tracker
         event_port = port_turn + 2'(i);
       end
     end
+    // Send a port's stray event after the format events made before it
     format_sent = 4'b0000;
     stray_sent = 4'b0000;
-    if (format_count[event_port] != 3'd0) begin
-      format_sent[event_port] = port_event;
-    end else begin
+    if (stray_waiting[event_port] & (stray_ahead[event_port] == 3'd0)) begin
       stray_sent[event_port] = port_event;
+    end else begin
+      format_sent[event_port] = port_event;
     end
 
     lane_push[0] = event_room & (config_count != 3'd0);
@@ -1258,11 +1263,17 @@ module boundary_tracker
     if (rst) begin
       format_count <= '0;
       stray_waiting <= 4'b0000;
+      stray_ahead <= '0;
       config_count <= 3'd0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         format_count[q] <= format_count[q] + {2'd0, format_error[q]} - {2'd0, format_sent[q]};
         stray_waiting[q] <= (stray_waiting[q] & ~stray_sent[q]) | stray[q];
+        if (stray[q]) begin
+          stray_ahead[q] <= format_count[q] + {2'd0, format_error[q]} - {2'd0, format_sent[q]};
+        end else if (format_sent[q] & stray_waiting[q]) begin
+          stray_ahead[q] <= stray_ahead[q] - 3'd1;
+        end
       end
       config_count <= config_count + {2'd0, config_error_made} - {2'd0, lane_push[0]};
     end
