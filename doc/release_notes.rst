@@ -15,9 +15,10 @@ throughput trials*):
   picture taken (before, a copy seven above the latest but eight above the waiting picture left it waiting
   for good);
 * pictures 4,096 luma samples wide are filtered (heights of 4,096 and more stay refused);
-* events leave in the order made, through one queue, and none is lost: a port's ``ready`` is held while
-  four of its format events wait to be queued, and a stray side waits while its port's previous stray
-  event does;
+* events leave through one queue, at most 129 cycles out of the order made, and none is lost: a port's
+  ``ready`` is held while four of its format events wait to be queued, and a stray side waits while its
+  port's previous stray event does (the bound holds from commit b8e7b22, which sends a port's stray event
+  after the format events made before it);
 * each stray (code 5) event names its own side's picture;
 * a port assembles its next side while a complete one waits.
 

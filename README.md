@@ -45,9 +45,12 @@ those slacks, the IR drop and the power are estimates.
 new layout are signed off except for the pending items.** The configuration table holds a third picture until the
 current one is done, takes a returning owner's copy after any number of pictures, filters pictures 4,096
 samples wide, and drops a waiting picture when an owner offers a copy later than the latest picture
-taken; events leave in the order made, through one queue, and none is lost; each stray event names its own
-side's picture; and a port assembles its next side while a complete one waits (runs/12-port-mends.rst,
-runs/14-event-order.rst). Two throughput figures are not met, so the `whole_picture+vertical_windows` run
+taken; events leave through one queue and none is lost; each stray event names its own side's picture;
+and a port assembles its next side while a complete one waits (runs/12-port-mends.rst,
+runs/14-event-order.rst). Commit b8e7b22 sends a port's stray event after the format events made before
+it, so that events leave at most 129 cycles out of the order made (doc/interface.rst, Events); at ed23d5f a
+stray event could wait behind any number of later format events of its port. The layout of b8e7b22 is not
+yet made, so the figures below are those of ed23d5f. Two throughput figures are not met, so the `whole_picture+vertical_windows` run
 fails (first open item below).
 
 One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of ed23d5f with an empty build
