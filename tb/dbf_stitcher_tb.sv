@@ -1077,6 +1077,17 @@ module dbf_stitcher_tb;
             && (expected_errors[i].pic < 0 || expected_errors[i].pic == int'(done_pic))
             && (expected_errors[i].port < 0 || expected_errors[i].port == int'(done_x)))
           found = i;
+
+      // Answer a refused picture's late copy with code 4 when another picture was refused or dropped before the
+      // stitcher took the copy, which can be after the copy arrived, since copies on different ports wait their turn
+      if (found < 0 && done_code == 4'd4 && take_order.last_refused >= 0 && take_order.last_refused != int'(done_pic))
+        foreach (expected_errors[i])
+          if (found < 0 && expected_errors[i].code == 3 && expected_errors[i].pic == int'(done_pic)
+              && expected_errors[i].port == int'(done_x)) begin
+            found = i;
+            $display("cycle %0d: port %0d's copy of refused picture %0d was taken after picture %0d was refused or dropped, so code 4",
+                     cycle, done_x, done_pic, take_order.last_refused);
+          end
       if (found < 0) begin
         error($sformatf("unexpected %s", what));
         return;
