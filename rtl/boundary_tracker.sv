@@ -74,6 +74,7 @@ module boundary_tracker
     logic [2:0] group;
     logic [7:0] address;
     logic second;
+    logic ahead;
     logic first_ok;
     vdest_e vdest;
     logic half_buffer;
@@ -88,6 +89,9 @@ module boundary_tracker
   } plan_t;
 
   localparam logic [4:0] CREDITS_FULL = 5'(WB_CREDITS);
+
+  // A first side this many segments ahead of its partner's pointer gives way at its write register
+  localparam int LEAD_AHEAD = 16;
 
   // Picture tables
   picture_t [1:0] pictures;
@@ -448,6 +452,7 @@ module boundary_tracker
       p.index = index;
       p.head = m.head;
       p.second = other_pointer > {1'b0, index};
+      p.ahead = {1'b0, index} >= other_pointer + 11'(LEAD_AHEAD);
       p.point = point;
       p.needs_slot = ~record.dir & ~own_slot_valid;
       if (discard_valid[q] & (discard_pic[q] == record.pic)) begin
@@ -602,16 +607,22 @@ module boundary_tracker
   end
 
   // Grant the engine to one pass a cycle: a waiting tile crossing first, then ports in turn
+  // Sides that were complete and not taken in the previous cycle go first. A port takes its next side two cycles
+  // after the last at best, so a side taken one cycle late costs its stream nothing, while each further cycle
+  // costs one.
   logic engine_grant;
   logic [1:0] engine_port;
   logic go_grant;
+  logic [3:0] side_waited;
+  logic [3:0] engine_candidates;
 
   always_comb begin
+    engine_candidates = ((can_engine & side_waited) != 4'b0000) ? (can_engine & side_waited) : can_engine;
     engine_grant = 1'b0;
     engine_port = 2'd0;
     go_grant = can_go;
     for (int i = 3; i >= 0; i--) begin
-      if (~can_go & can_engine[rotate + 2'(i)]) begin
+      if (~can_go & engine_candidates[rotate + 2'(i)]) begin
         engine_grant = 1'b1;
         engine_port = rotate + 2'(i);
       end
@@ -648,6 +659,28 @@ module boundary_tracker
     end
   end
 
+  // Let a first side well ahead of its partner give way to another port's first side for the same group
+  // A side far ahead gains nothing from its write, while a close pair's ports may carry other spans' second sides
+  // and set the rate. The check is made from the plans and the complete sides alone, to keep it off the grant
+  // path.
+  logic [3:0] first_ready;
+  logic [3:0] give_way;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      first_ready[q] = side_valid[q] & plan[q].valid & (plan[q].action == ACTION_SIDE) & ~plan[q].second
+                       & ~plan[q].ahead;
+    end
+    for (int q = 0; q < 4; q++) begin
+      give_way[q] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        if ((r != q) & first_ready[r] & (plan[r].group == plan[q].group)) begin
+          give_way[q] = plan[q].ahead;
+        end
+      end
+    end
+  end
+
   // Grant each group's write register to one first side, independently of the engine grant
   // A pending read request on the group counts as a read, so that the write register is free only when it drains.
   logic [3:0] write_grant;
@@ -662,7 +695,7 @@ module boundary_tracker
       group_grant = 1'b0;
       group_port = 2'd0;
       for (int i = 3; i >= 0; i--) begin
-        if (want_write[rotate + 2'(i)] & port_group[rotate + 2'(i)][g]) begin
+        if (want_write[rotate + 2'(i)] & ~give_way[rotate + 2'(i)] & port_group[rotate + 2'(i)][g]) begin
           group_grant = held_free[g];
           group_port = rotate + 2'(i);
         end
@@ -717,6 +750,15 @@ module boundary_tracker
       rotate <= 2'd0;
     end else if (side_take != 4'b0000) begin
       rotate <= rotate + 2'd1;
+    end
+  end
+
+  // Note the sides that were not taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_waited <= 4'b0000;
+    end else begin
+      side_waited <= side_valid & ~side_take;
     end
   end
 
