@@ -899,18 +899,28 @@ module boundary_tracker
     end
   end
 
-  // Keep the credit checks of the next cycle in flags, one for each possible use
+  // Keep the credit checks of the next cycle in flags, one for each possible use and each count returned then
+  // The packer returns a beat's credit a cycle after the port takes it, and the flags use that count in the cycle
+  // it arrives rather than a cycle later. A lower pass takes four credits at once, and in the vertical-only
+  // windows it waited for the fourth in about 25 cycles of each window when the flags saw returns a cycle late.
   logic [2:0][4:0] credits_after;
-  logic [2:0] after_ok2;
-  logic [2:0] after_ok4;
+  logic [2:0][2:0] after_ok2;
+  logic [2:0][2:0] after_ok4;
+  logic [2:0] ok2_by_return;
+  logic [2:0] ok4_by_return;
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
       credits_after[u] = credits + {3'b0, credit_return} - 5'(2 * u);
-      after_ok2[u] = (credits + {3'b0, credit_return}) >= 5'(2 * u + 2);
-      after_ok4[u] = (credits + {3'b0, credit_return}) >= 5'(2 * u + 4);
+      for (int r = 0; r < 3; r++) begin
+        after_ok2[u][r] = (credits + {3'b0, credit_return} + 5'(r)) >= 5'(2 * u + 2);
+        after_ok4[u][r] = (credits + {3'b0, credit_return} + 5'(r)) >= 5'(2 * u + 4);
+      end
     end
   end
+
+  assign credit_ok2 = ok2_by_return[credit_return];
+  assign credit_ok4 = ok4_by_return[credit_return];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -918,8 +928,8 @@ module boundary_tracker
       flexible <= 8'd0;
       slot_yield <= 1'b0;
       credits <= CREDITS_FULL;
-      credit_ok2 <= 1'b1;
-      credit_ok4 <= 1'b1;
+      ok2_by_return <= 3'b111;
+      ok4_by_return <= 3'b111;
     end else begin
       reserved <= (reserve_moved | reserve_new) >> 1;
       flexible <= ((flexible & ~{5'd0, slip, 2'd0}) | flexible_new) >> 1;
@@ -927,18 +937,18 @@ module boundary_tracker
       case (credit_use)
         3'd4: begin
           credits <= credits_after[2];
-          credit_ok2 <= after_ok2[2];
-          credit_ok4 <= after_ok4[2];
+          ok2_by_return <= after_ok2[2];
+          ok4_by_return <= after_ok4[2];
         end
         3'd2: begin
           credits <= credits_after[1];
-          credit_ok2 <= after_ok2[1];
-          credit_ok4 <= after_ok4[1];
+          ok2_by_return <= after_ok2[1];
+          ok4_by_return <= after_ok4[1];
         end
         default: begin
           credits <= credits_after[0];
-          credit_ok2 <= after_ok2[0];
-          credit_ok4 <= after_ok4[0];
+          ok2_by_return <= after_ok2[0];
+          ok4_by_return <= after_ok4[0];
         end
       endcase
     end
@@ -1381,7 +1391,7 @@ module boundary_tracker
         else $error("a pass with write-back beats took a right crossing pass's slot");
       assert ((flexible & ~reserved) == 8'd0)
         else $error("flexible crossing pass without a reservation");
-      assert ({2'b0, credit_use} <= credits)
+      assert ({2'b0, credit_use} <= credits + {3'b0, credit_return})
         else $error("write-back credits overdrawn");
       assert (credits - {2'b0, credit_use} + {3'b0, credit_return} <= CREDITS_FULL)
         else $error("more write-back credits returned than issued");
