@@ -91,7 +91,8 @@ module boundary_tracker
   localparam logic [4:0] CREDITS_FULL = 5'(WB_CREDITS);
 
   // A first side this many segments ahead of its partner's pointer gives way at its write register
-  localparam int LEAD_AHEAD = 16;
+  // Sides sent in step stay within a segment or two of each other, and a vertical side may lead by 63.
+  localparam int LEAD_AHEAD = 8;
 
   // Picture tables
   picture_t [1:0] pictures;
