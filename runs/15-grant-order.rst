@@ -1,9 +1,10 @@
-The engine's grant order and the vertical group's write register
-================================================================
+The engine's grant order, the write registers and the credit flags
+==================================================================
 
-This record covers two changes to the boundary tracker's grants (commit 8f1bed7) and one change to the
-bench (d4f3e7e), made on the RTL of 0e380a9. The whole 3840x2160 picture now meets its figure, and the three
-vertical-only windows rise but stay below 500. No synthesis or layout was run on this RTL.
+This record covers three changes to the boundary tracker (commits 8f1bed7, 16078f5 and b51b3c1) and one
+change to the bench (d4f3e7e), made on the RTL of 0e380a9. The whole 3840x2160 picture meets its figure
+again, vertical windows a and b reach 500, and window c rises from 418 to 461. No synthesis or layout was run
+on this RTL.
 
 Cause
 -----
@@ -23,40 +24,55 @@ spans (ports 0 and 3, up to 63 segments ahead) and the first sides of the middle
 and 2 also carry the outer spans' second sides, so they set the rate. Port 2 waited 259 cycles of the window
 for the write register while ports 0 and 3 won it.
 
+In windows a and b a lower pass takes four write-back credits at once and the write-back port runs at one beat
+a cycle. The packer returns a credit a cycle after the port takes the beat, and the grant's credit flags, made
+a cycle ahead, saw that return a cycle later still. A lower pass waited for its fourth credit in 25 cycles of
+each window.
+
 Mend
 ----
 
 * The engine grant serves the ports whose side was complete and not taken in the previous cycle first. A
   port takes its next side two cycles after the last at best, so one cycle of waiting costs its stream
   nothing and each further cycle costs one.
-* A first side 16 or more segments ahead of its partner's pointer gives way at its write register while
-  another port holds a complete first side for the same group that is not so far ahead.
+* A first side 8 or more segments ahead of its partner's pointer gives way at its write register while
+  another port holds a complete first side for the same group that is not so far ahead. Sides sent in step
+  stay within a segment or two of each other, and a vertical side may lead by 63. With 16, as first made in
+  8f1bed7, ports 0 and 3 still won the write register at the start of window c.
+* The credit flags are kept for each count the packer can return in the next cycle, and the count chooses
+  among them when it arrives. The credits it returns are for beats the port took in the cycle before, so their
+  queue entries are free already.
 
-The change adds 8 flops (a waited flag and a plan bit for each port) and, by estimate from the code, about
-250 cells: four 11-bit compares in the plan stage, the give-way terms and the mask in front of the engine's
-priority search. The mask adds one level to the grant path, whose worst path had 35.6 ps of setup slack in
-the signed-off layout; this is not yet checked by synthesis.
+The changes add 12 flops (a waited flag and a plan bit for each port, and four credit flags) and, by estimate
+from the code, about 300 cells: four 11-bit compares in the plan stage, the give-way terms, the mask in front
+of the engine's priority search and the credit flags' compares and choice. The mask adds one level to the
+grant path, whose worst path had 35.6 ps of setup slack in the signed-off layout, and the credit choice adds
+one in front of the credit terms, driven by the packer's register; neither is checked by synthesis yet.
 
 Figures
 -------
 
 Fast bench, seed 1:
 
-============================  ===============  ==============  ===============  ===============
-Figure                        0e380a9          waited first    give way alone   8f1bed7 (both)
-============================  ===============  ==============  ===============  ===============
-Whole picture                 482 (3,113       488 (3,071)     475 (3,157)      492 (3,050)
+============================  ==========  ===========  ===========  ===========  ===========  ===========
+Figure                        0e380a9     waited       give way     8f1bed7      16078f5      b51b3c1
+                                          first        alone        (both)       (credits)    (lead 8)
+============================  ==========  ===========  ===========  ===========  ===========  ===========
+Whole picture                 482         488          475          492          491          492
+                              (3,113      (3,071)      (3,157)      (3,050)      (3,052)      (3,051)
                               cycles)
-Workload, steady window       504              503             505              501
-Vertical window a             466              478             456              478
-Vertical window b             448              478             445              478
-Vertical window c             418              411             407              461
-Latency, most cycles          15               not run         not run          15
-============================  ===============  ==============  ===============  ===============
+Workload, steady window       504         503          505          501          501          501
+Vertical window a             466         478          456          478          500          500
+Vertical window b             448         478          445          478          502          502
+Vertical window c             418         411          407          461          448          461
+Latency, most cycles          15          not run      not run      15           15           15
+============================  ==========  ===========  ===========  ===========  ===========  ===========
 
-Every other run of the sign-off configuration passes on the fast bench at 8f1bed7, the refused run with the
-bench change below. The unit benches pass. The sign-off command's design and bench groups (``--only
-design,bench``, 4 threads) on 86c2816 gave the same figures:
+The columns *waited first* and *give way alone* are each of the first two changes alone on 0e380a9, with a
+lead of 16. Every other run of the sign-off configuration passes on the fast bench at 8f1bed7 and at
+b51b3c1, the refused run with the bench change below. The unit benches pass. The sign-off command's design
+and bench groups (``--only design,bench``, 4 threads) were run once, on 86c2816 (RTL of 8f1bed7), and gave
+the same figures:
 
 ::
 
@@ -65,7 +81,7 @@ design,bench``, 4 threads) on 86c2816 gave the same figures:
     figures: bench_segments_per_kcycle=501 bench_picture_segments_per_kcycle=492 bench_cycles=3050
              bench_latency_max_cycles=15
 
-The open item is the pending run, on its three vertical windows alone.
+The open item was the pending run, on its three vertical windows alone. The command was not run on b51b3c1.
 
 The refused run
 ---------------
@@ -80,11 +96,10 @@ refused or dropped.
 What remains
 ------------
 
-In windows a and b a lower pass takes four write-back credits at once, and the credits come back one a
-cycle as the port takes beats. The 16 credits cover the loop from a lower pass to its last beat's credit with
-almost no slack, so about 25 cycles of each window are lost waiting for credits, and the port then idles. In
-window c the middle span's ports wait behind the crossing passes' fixed slots, which come in runs of several
-cycles, and their streams lose about 9% of their beats.
+In window c the middle span's ports wait behind the crossing passes' fixed slots, which come in runs of
+several cycles, and their streams lose about 9% of their beats. Its steady part repeats a 13-cycle pattern of
+six vertical passes and six crossing passes, with one cycle in which neither port 1 nor port 2 has a side,
+because both were taken in the cycle before.
 
 Tried and not kept:
 
@@ -97,3 +112,6 @@ Tried and not kept:
 * Without the give-way, preferring lower passes among the waiting sides gave a 478, b 478, c 410 and a whole
   picture of 3,152 cycles, and preferring upper passes 446, 446 and 416.
 * Giving way to first sides not ahead by a mask in the write grant itself gave 478, 478 and 451.
+* Taking two credits at an upper pass and two at its lower pass, instead of four at the lower pass, gave 404,
+  403 and 377.
+* A lead of 4 segments for giving way gave the windows of b51b3c1 and a whole picture of 3,073 cycles (488).

@@ -89,4 +89,4 @@ Records
 * `Five port defects mended, and the new layout <12-port-mends.rst>`_
 * `Event and order mends staged, their layouts, and the vertical windows measured <13-staged-mends.rst>`_
 * `Event order, the new layout and the throughput trials <14-event-order.rst>`_
-* `The engine's grant order and the vertical group's write register <15-grant-order.rst>`_
+* `The engine's grant order, the write registers and the credit flags <15-grant-order.rst>`_
