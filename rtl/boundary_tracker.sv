@@ -74,6 +74,7 @@ module boundary_tracker
     logic [2:0] group;
     logic [7:0] address;
     logic second;
+    logic ahead;
     logic first_ok;
     vdest_e vdest;
     logic half_buffer;
@@ -88,6 +89,10 @@ module boundary_tracker
   } plan_t;
 
   localparam logic [4:0] CREDITS_FULL = 5'(WB_CREDITS);
+
+  // A first side this many segments ahead of its partner's pointer gives way at its write register
+  // Sides sent in step stay within a segment or two of each other, and a vertical side may lead by 63.
+  localparam int LEAD_AHEAD = 8;
 
   // Picture tables
   picture_t [1:0] pictures;
@@ -448,6 +453,7 @@ module boundary_tracker
       p.index = index;
       p.head = m.head;
       p.second = other_pointer > {1'b0, index};
+      p.ahead = {1'b0, index} >= other_pointer + 11'(LEAD_AHEAD);
       p.point = point;
       p.needs_slot = ~record.dir & ~own_slot_valid;
       if (discard_valid[q] & (discard_pic[q] == record.pic)) begin
@@ -602,16 +608,22 @@ module boundary_tracker
   end
 
   // Grant the engine to one pass a cycle: a waiting tile crossing first, then ports in turn
+  // Sides that were complete and not taken in the previous cycle go first. A port takes its next side two cycles
+  // after the last at best, so a side taken one cycle late costs its stream nothing, while each further cycle
+  // costs one.
   logic engine_grant;
   logic [1:0] engine_port;
   logic go_grant;
+  logic [3:0] side_waited;
+  logic [3:0] engine_candidates;
 
   always_comb begin
+    engine_candidates = ((can_engine & side_waited) != 4'b0000) ? (can_engine & side_waited) : can_engine;
     engine_grant = 1'b0;
     engine_port = 2'd0;
     go_grant = can_go;
     for (int i = 3; i >= 0; i--) begin
-      if (~can_go & can_engine[rotate + 2'(i)]) begin
+      if (~can_go & engine_candidates[rotate + 2'(i)]) begin
         engine_grant = 1'b1;
         engine_port = rotate + 2'(i);
       end
@@ -648,6 +660,28 @@ module boundary_tracker
     end
   end
 
+  // Let a first side well ahead of its partner give way to another port's first side for the same group
+  // A side far ahead gains nothing from its write, while a close pair's ports may carry other spans' second sides
+  // and set the rate. The check is made from the plans and the complete sides alone, to keep it off the grant
+  // path.
+  logic [3:0] first_ready;
+  logic [3:0] give_way;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      first_ready[q] = side_valid[q] & plan[q].valid & (plan[q].action == ACTION_SIDE) & ~plan[q].second
+                       & ~plan[q].ahead;
+    end
+    for (int q = 0; q < 4; q++) begin
+      give_way[q] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        if ((r != q) & first_ready[r] & (plan[r].group == plan[q].group)) begin
+          give_way[q] = plan[q].ahead;
+        end
+      end
+    end
+  end
+
   // Grant each group's write register to one first side, independently of the engine grant
   // A pending read request on the group counts as a read, so that the write register is free only when it drains.
   logic [3:0] write_grant;
@@ -662,7 +696,7 @@ module boundary_tracker
       group_grant = 1'b0;
       group_port = 2'd0;
       for (int i = 3; i >= 0; i--) begin
-        if (want_write[rotate + 2'(i)] & port_group[rotate + 2'(i)][g]) begin
+        if (want_write[rotate + 2'(i)] & ~give_way[rotate + 2'(i)] & port_group[rotate + 2'(i)][g]) begin
           group_grant = held_free[g];
           group_port = rotate + 2'(i);
         end
@@ -717,6 +751,15 @@ module boundary_tracker
       rotate <= 2'd0;
     end else if (side_take != 4'b0000) begin
       rotate <= rotate + 2'd1;
+    end
+  end
+
+  // Note the sides that were not taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_waited <= 4'b0000;
+    end else begin
+      side_waited <= side_valid & ~side_take;
     end
   end
 
@@ -857,18 +900,28 @@ module boundary_tracker
     end
   end
 
-  // Keep the credit checks of the next cycle in flags, one for each possible use
+  // Keep the credit checks of the next cycle in flags, one for each possible use and each count returned then
+  // The packer returns a beat's credit a cycle after the port takes it, and the flags use that count in the cycle
+  // it arrives rather than a cycle later. A lower pass takes four credits at once, and in the vertical-only
+  // windows it waited for the fourth in about 25 cycles of each window when the flags saw returns a cycle late.
   logic [2:0][4:0] credits_after;
-  logic [2:0] after_ok2;
-  logic [2:0] after_ok4;
+  logic [2:0][2:0] after_ok2;
+  logic [2:0][2:0] after_ok4;
+  logic [2:0] ok2_by_return;
+  logic [2:0] ok4_by_return;
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
       credits_after[u] = credits + {3'b0, credit_return} - 5'(2 * u);
-      after_ok2[u] = (credits + {3'b0, credit_return}) >= 5'(2 * u + 2);
-      after_ok4[u] = (credits + {3'b0, credit_return}) >= 5'(2 * u + 4);
+      for (int r = 0; r < 3; r++) begin
+        after_ok2[u][r] = (credits + {3'b0, credit_return} + 5'(r)) >= 5'(2 * u + 2);
+        after_ok4[u][r] = (credits + {3'b0, credit_return} + 5'(r)) >= 5'(2 * u + 4);
+      end
     end
   end
+
+  assign credit_ok2 = ok2_by_return[credit_return];
+  assign credit_ok4 = ok4_by_return[credit_return];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -876,8 +929,8 @@ module boundary_tracker
       flexible <= 8'd0;
       slot_yield <= 1'b0;
       credits <= CREDITS_FULL;
-      credit_ok2 <= 1'b1;
-      credit_ok4 <= 1'b1;
+      ok2_by_return <= 3'b111;
+      ok4_by_return <= 3'b111;
     end else begin
       reserved <= (reserve_moved | reserve_new) >> 1;
       flexible <= ((flexible & ~{5'd0, slip, 2'd0}) | flexible_new) >> 1;
@@ -885,18 +938,18 @@ module boundary_tracker
       case (credit_use)
         3'd4: begin
           credits <= credits_after[2];
-          credit_ok2 <= after_ok2[2];
-          credit_ok4 <= after_ok4[2];
+          ok2_by_return <= after_ok2[2];
+          ok4_by_return <= after_ok4[2];
         end
         3'd2: begin
           credits <= credits_after[1];
-          credit_ok2 <= after_ok2[1];
-          credit_ok4 <= after_ok4[1];
+          ok2_by_return <= after_ok2[1];
+          ok4_by_return <= after_ok4[1];
         end
         default: begin
           credits <= credits_after[0];
-          credit_ok2 <= after_ok2[0];
-          credit_ok4 <= after_ok4[0];
+          ok2_by_return <= after_ok2[0];
+          ok4_by_return <= after_ok4[0];
         end
       endcase
     end
@@ -1350,7 +1403,7 @@ module boundary_tracker
         else $error("a pass with write-back beats took a right crossing pass's slot");
       assert ((flexible & ~reserved) == 8'd0)
         else $error("flexible crossing pass without a reservation");
-      assert ({2'b0, credit_use} <= credits)
+      assert ({2'b0, credit_use} <= credits + {3'b0, credit_return})
         else $error("write-back credits overdrawn");
       assert (credits - {2'b0, credit_use} + {3'b0, credit_return} <= CREDITS_FULL)
         else $error("more write-back credits returned than issued");
