@@ -308,12 +308,13 @@ makes one write and one read for each segment, 1,000 accesses each 1,000 cycles.
 for each segment (one vertical and one crossing), 1,000 passes each 1,000 cycles. The write-back port, as
 derived below, sends 1,000 beats each 1,000 cycles. None of them may lose a cycle.
 
-The design does not reach this yet. In the bench's vertical-only windows (run ``vertical_windows``) it
-gives 466, 448 and 418 segments each 1,000 cycles. A port's next side can be taken two cycles after its
-last one at the earliest, a region's crossing passes are reserved in fixed slots after its lower pass
-(only the right one may yield a slot for one cycle), and a lower pass waits for four write-back credits.
-With two spans whose upper and lower passes come from the same two ports, no schedule fills every engine
-slot under those rules.
+In the bench's vertical-only windows (run ``vertical_windows``) the design gives 500 and 502 segments each
+1,000 cycles in the two 2x2 windows, and 461 in the four-column window, where the two middle ports also carry
+the outer spans' second sides. A port's next side can be taken two cycles after its last one at the
+earliest, and a region's crossing passes are reserved in fixed slots after its lower pass (only the right
+one may yield a slot for one cycle), so the middle ports wait behind runs of those slots and lose about 9%
+of their beats. The engine serves sides that waited in the previous cycle first, and a first side eight or
+more segments ahead of its partner gives way at its write register to one that is not.
 
 Write-back load
 ~~~~~~~~~~~~~~~
@@ -336,19 +337,19 @@ Interior regions            135 in the upper span and 133 in the lower, 4 beats 
 Crossing region             One, 4 beats                                               4
 Picture edge half regions   Top and bottom, 2 beats each                               4
 Horizontal luma             960 segments less the 2 crossing segments                  958
-Horizontal chroma           958 segments, 832 beats of one segment and 63 of two       895
-Total                       For 1,500 segments                                         2,933
+Horizontal chroma           958 segments, 934 beats of one segment and 12 of two       946
+Total                       For 1,500 segments                                         2,984
 ==========================  =========================================================  ==========
 
 At 500 segments each 1,000 cycles the picture takes 3,000 cycles, so the port carries on average
-2,933 / 3 = 978 beats each 1,000 cycles. The workload run took 3,113 cycles, an average of 942.
+2,984 / 3 = 995 beats each 1,000 cycles. The workload run took 3,051 cycles, an average of 978.
 
 =============================  ========================  ==============================
 Window                         Beats for each segment    Beats each 1,000 cycles
 =============================  ========================  ==============================
 Vertical sides only            2                         1,000
 Horizontal sides only          2                         1,000
-Whole 2x2 picture              2,933 / 1,500 = 1.96      978
+Whole 2x2 picture              2,984 / 1,500 = 1.99      995
 =============================  ========================  ==============================
 
 The port has no spare beat in a vertical-only or a horizontal-only window. Any beat lost to a late
