@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=whole_picture+vertical_windows",
-      "+test=latency",
+      "+test=latency+horizontal_windows",
       "+test=ready_drops",
       "+test=two_pictures+third_picture",
       "+test=refused",

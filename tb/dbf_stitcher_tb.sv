@@ -1631,6 +1631,60 @@ module dbf_stitcher_tb;
     $display("vertical windows: at least %0d segments each 1,000 cycles", lowest);
   endtask
 
+  // The horizontal window runs from the 10th to the 90th percentile of the completion of the picture's horizontal
+  // segments and counts the segments that complete inside it. It fails below 500 segments each 1,000 cycles.
+  function automatic int report_horizontal_window(int p, string name);
+    picture_model m = pictures[p];
+    int finish [$];
+    int low;
+    int high;
+    int window;
+    int rate;
+
+    foreach (m.segments[g])
+      if (m.segments[g].dir == 1)
+        finish.push_back(m.segment_done_cycle(g));
+    finish.sort();
+    low = finish[finish.size() / 10];
+    high = finish[finish.size() * 9 / 10];
+    window = finish.size() * 9 / 10 - finish.size() / 10;
+    if (high <= low) begin
+      error($sformatf("horizontal window %s: too few horizontal segments to measure", name));
+      return 0;
+    end
+    rate = window * 1000 / (high - low);
+    $display("horizontal window %s: cycles %0d to %0d, %0d segments: %0d segments each 1,000 cycles", name, low, high,
+             window, rate);
+    if (rate < 500)
+      error($sformatf("horizontal window %s: %0d segments each 1,000 cycles, below 500", name, rate));
+    return rate;
+  endfunction
+
+  // Horizontal-only work: a 2x2 grid whose cores send their horizontal sides first, and four slices in which
+  // cores 1 and 2 alternate between their two spans, so that the streams allow exactly 500
+  task automatic test_horizontal_windows();
+    int p;
+    int rate;
+    int lowest = 1000;
+
+    $display("horizontal window a: 1024x256 in a 2x2 grid, horizontal sides first");
+    p = add_picture(grid_2x2(next_picture_number(), 1024, 256, 512, 128), default_profile(seed + 35), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_HORIZONTAL_FIRST, 0);
+    wait_finished(20000);
+    rate = report_horizontal_window(p, "a");
+    if (rate < lowest)
+      lowest = rate;
+
+    $display("horizontal window b: 1024x256 in four slices, cores 1 and 2 alternate between their two spans");
+    p = add_picture(slices_1x4(next_picture_number(), 1024, 256), default_profile(seed + 36), PICTURE_ACTIVE);
+    queue_picture(p, ORDER_INTERLEAVE, 0);
+    wait_finished(20000);
+    rate = report_horizontal_window(p, "b");
+    if (rate < lowest)
+      lowest = rate;
+    $display("horizontal windows: at least %0d segments each 1,000 cycles", lowest);
+  endtask
+
   // Format-error floods: after its configuration every core sends n pairs of a record and a kind 3 beat, a format
   // error every second cycle on each port, and then its sides. For odd n, ports 2 and 3 run a cycle behind, so
   // that two errors are made in every cycle rather than four in every second one.
@@ -2929,6 +2983,7 @@ module dbf_stitcher_tb;
       "workload": test_workload(0);
       "whole_picture": test_workload(1);
       "vertical_windows": test_vertical_windows();
+      "horizontal_windows": test_horizontal_windows();
       "format_errors": test_format_errors();
       "event_order": test_event_order();
       "span_order": test_span_order();
