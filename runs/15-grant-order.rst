@@ -3,8 +3,9 @@ The engine's grant order, the write registers and the credit flags
 
 This record covers three changes to the boundary tracker (commits 8f1bed7, 16078f5 and b51b3c1) and one
 change to the bench (d4f3e7e), made on the RTL of 0e380a9. The whole 3840x2160 picture meets its figure
-again, vertical windows a and b reach 500, and window c rises from 418 to 461. No synthesis or layout was run
-on this RTL.
+again, vertical windows a and b reach 500, and window c rises from 418 to 461. The synthesis, layout and
+sign-off of this RTL, together with the stray event mend, are in the record *Stray event order, the events'
+bound, and the layout of b1feafa*.
 
 Cause
 -----
@@ -47,7 +48,9 @@ The changes add 12 flops (a waited flag and a plan bit for each port, and four c
 from the code, about 300 cells: four 11-bit compares in the plan stage, the give-way terms, the mask in front
 of the engine's priority search and the credit flags' compares and choice. The mask adds one level to the
 grant path, whose worst path had 35.6 ps of setup slack in the signed-off layout, and the credit choice adds
-one in front of the credit terms, driven by the packer's register; neither is checked by synthesis yet.
+one in front of the credit terms, driven by the packer's register. Synthesis gave 95,292 cells for b1feafa,
+95,227 for the stray mend alone (b8e7b22) and 94,862 for ed23d5f, and neither path was among the setup
+misses of the layout of b1feafa before its ECO stage.
 
 Figures
 -------

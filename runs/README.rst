@@ -70,6 +70,14 @@ Event order, late change  ed23d5f      sign-off         +35.7 ps    0          +
                           (clean       (late build      (sign-off)             (sign-off)                      deck pass
                           clone)       OPEN, pending
                                        items only)
+Stray order and grant     b1feafa      sign-off         +4.7 ps     0          +7.1 ps     9,368 tracks on     0 router,   40,254 um2
+order, frozen             (clean       (frozen build    (sign-off)             (sign-off)  6,623 edges         deck pass
+                          clone)       OPEN, pending                                       before repair
+                                       items only)
+Stray order and grant     b1feafa      sign-off         +5.1 ps     0          +7.1 ps     --                  0 router,   --
+order, late change        (clean       (late build      (sign-off)             (sign-off)                      deck pass
+                          clone)       OPEN, pending
+                                       items only)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -90,3 +98,4 @@ Records
 * `Event and order mends staged, their layouts, and the vertical windows measured <13-staged-mends.rst>`_
 * `Event order, the new layout and the throughput trials <14-event-order.rst>`_
 * `The engine's grant order, the write registers and the credit flags <15-grant-order.rst>`_
+* `Stray event order, the events' bound, and the layout of b1feafa <16-stray-order.rst>`_
