@@ -113,12 +113,12 @@ Clocking at the boundary
 The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan
 shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
 inside, in which the macros are clocked ahead of the registers. At the slow corner, in the layout of
-commit ed23d5f, the registers' clock arrives 360.6 to 407.8 ps after the ``clk`` pin (mean 380.4 ps, 47.1
-ps of spread) and the macros' 214.7 to 230.9 ps after it, so the macros lead by about 159 ps. At the fast
-corner the registers' clock arrives 206.6 to 239.8 ps after the pin (mean 219.6 ps, 33.2 ps of spread) and
-the macros' 131.5 to 140.5 ps, a lead of about 84 ps. These are the project's clock check (``make
-check-clock``, derates off) on that layout (record *Event order, the new layout and the throughput
-trials*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
+commit b1feafa, the registers' clock arrives 323.3 to 372.5 ps after the ``clk`` pin (mean 345.3 ps, 49.2
+ps of spread) and the macros' 213.3 to 226.7 ps after it, so the macros lead by about 126 ps. At the fast
+corner the registers' clock arrives 181.5 to 225.8 ps after the pin (mean 200.1 ps, 44.2 ps of spread) and
+the macros' 128.2 to 136.7 ps, a lead of about 67 ps. These are the project's clock check (``make
+check-clock``, derates off) on that layout (record *Stray event order, the events' bound, and the layout of
+b1feafa*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
 each corner.
 Balance your tree to that delay, so that the neighbouring cores' and write buffer's registers see the edge
 that the budgets assume.
@@ -220,7 +220,7 @@ The block's grid rises to M8 and M9, which carry the chip's power in straps 1.6 
 each supply, and the analysis feeds it from the chip's bumps at 84 VDD and 72 VSS points on those straps.
 Signals use M2 to M7, so no chip signal can be routed over the block. The static IR limit of 2% per rail is
 the block's own share, and the drop from the package down to the bumps must be budgeted at chip level.
-The layout of commit ed23d5f drops 1.36% on VDD and 1.48% on VSS for 129.0 mW in its sign-off run. These
+The layout of commit b1feafa drops 1.30% on VDD and 1.52% on VSS for 128.8 mW in its sign-off run. These
 figures rest on the macros' stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
 whose views are typical only.
 

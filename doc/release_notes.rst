@@ -4,9 +4,10 @@ Stitcher release notes
 After release 1.0
 -----------------
 
-Status: **not released.** The RTL of commit ed23d5f mends seven defects of release 1.0 at the ports
-(records *Five port defects mended, and the new layout* and *Event order, the new layout and the
-throughput trials*):
+Status: **not released.** The RTL of commit b1feafa mends these defects of release 1.0 and of the commits
+after it (records *Five port defects mended, and the new layout*, *Event order, the new layout and the
+throughput trials*, *The engine's grant order, the write registers and the credit flags* and *Stray event
+order, the events' bound, and the layout of b1feafa*):
 
 * a configuration beyond the next picture is held until the current picture is done, even when the next
   picture, of one region, is already done;
@@ -16,25 +17,27 @@ throughput trials*):
   for good);
 * pictures 4,096 luma samples wide are filtered (heights of 4,096 and more stay refused);
 * events leave through one queue, at most 129 cycles out of the order made, and none is lost: a port's
-  ``ready`` is held while four of its format events wait to be queued, and a stray side waits while its
-  port's previous stray event does (the bound holds from commit b8e7b22, which sends a port's stray event
-  after the format events made before it);
+  ``ready`` is held while four of its format events wait to be queued, a stray side waits while its port's
+  previous stray event does, and each port's own events leave in the order made;
 * each stray (code 5) event names its own side's picture;
-* a port assembles its next side while a complete one waits.
+* a port assembles its next side while a complete one waits;
+* the engine serves sides that waited first, a first side well ahead of its partner gives way at its write
+  register, and returned write-back credits count in the cycle they arrive, so the whole 3840x2160 picture
+  gives 492 segments each 1,000 cycles (488 at release 1.0) and the two 2x2 vertical-only windows 500 and
+  502.
 
-Two throughput figures are not met: vertical-only work reaches 466, 448 and 418 segments each 1,000 cycles
-in the bench's three windows, against 500, and the whole 3840x2160 picture 482, against 488 at release 1.0
-(its steady window gives 504).
+One throughput figure is not met: the four-column vertical-only window gives 461 segments each 1,000 cycles
+against 500. The workload's steady window gives 501, and both horizontal-only windows 500.
 
 Its frozen build, on the same outline, pins and pin order, made by one ``make signoff`` on a clean clone
-of ed23d5f, had a whole sign-off run with verdict SIGNOFF OPEN: 24 checks passed, and open are only
+of b1feafa, had a whole sign-off run with verdict SIGNOFF OPEN: 24 checks passed, and open are only
 bench, coverage, mutants and gatesim, because the ``whole_picture+vertical_windows`` run fails. Setup
-slack +35.6 ps, hold +6.1 ps, IR drop 1.36% on VDD and 1.48% on VSS, 129.0 mW (estimates on the macros'
-typical views and stated power). The late change on it adds 94 cells and removes 46, and passes both
+slack +4.7 ps, hold +7.1 ps, IR drop 1.30% on VDD and 1.52% on VSS, 128.8 mW (estimates on the macros'
+typical views and stated power). The late change on it adds 116 cells and removes 57, passes both
 equivalence proofs, moves no cell, keeps pins, pin order and outline, and had a whole sign-off run with
-verdict SIGNOFF OPEN: 25 checks passed, and open are only the same pending items (setup +35.7 ps, hold +6.1
+verdict SIGNOFF OPEN: 25 checks passed, and open are only the same pending items (setup +5.1 ps, hold +7.1
 ps). Both builds come from one ``make signoff`` on a clean checkout, which ended with exit status 0 (record
-*Event order, the new layout and the throughput trials*).
+*Stray event order, the events' bound, and the layout of b1feafa*).
 
 Release 1.0
 -----------

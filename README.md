@@ -9,59 +9,59 @@ block on one clock at 1.0 GHz, with 17 SRAM macros.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placement of commit ed23d5f: the north wall of twelve horizontal-lane macros, the
+The picture shows the placement of commit b1feafa: the north wall of twelve horizontal-lane macros, the
 vertical group in the south-west, in line with the wall's west edge, the write-back register's band along
 the south edge east of centre, ingress pins west and east, write-back pins south and event pins north.
 
 ## Targets and results
 
-Measured on the frozen layout of commit ed23d5f, in its whole sign-off run (runs/14-event-order.rst,
+Measured on the frozen layout of commit b1feafa, in its whole sign-off run (runs/16-stray-order.rst,
 verdict SIGNOFF OPEN with only the pending items open), unless the row says otherwise. Paths that touch
 the SRAM macros rest on their typical-only timing views, and the macros' power is the limits' figure, so
 those slacks, the IR drop and the power are estimates.
 
 | target | limit | measured |
 | --- | --- | --- |
-| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +35.6 ps |
-| Hold, every mode and corner | >= 0 | +6.1 ps |
+| Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +4.7 ps |
+| Hold, every mode and corner | >= 0 | +7.1 ps |
 | Scan shift, `shift` | 100 MHz | timed in the same run, passes; a shift through all eight chains passes (`make own-checks`) |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files; the sdc check passes |
-| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 504 in the workload's steady window; **not met** over the whole 3840x2160 picture (482, against 488 at release 1.0) and in the vertical-only windows (466, 448 and 418) |
+| Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 501 in the workload's steady window and 492 over the whole 3840x2160 picture (488 at release 1.0); 500 and 502 in the 2x2 vertical-only windows and 500 in both horizontal-only windows; **not met** in the four-column vertical-only window (461) |
 | Uncontended latency | 15 cycles | 15 |
 | Port budgets | ingress 400 ps, write-back 550/500 ps, events 500 ps | slack, sdc and constrained checks pass |
-| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.5% after scan |
+| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.55% after scan |
 | Routing layers | signals M1 to M7 | signals on M2 to M7, grid on M1, M2, M5 to M9 |
-| SLVT share | at most 32% | 20.00% of 117,811 cells |
-| Static IR drop | 2% per rail | VDD 1.36%, VSS 1.48% |
-| Power | | 129.0 mW (estimate) |
-| Size | about 48,000 cells (ceiling 96,000) | 94,862 after synthesis, 117,811 after layout (see doc/plan.rst, Choice of `LINES`) |
-| Hold buffers | | 3,611, all from the route stage |
+| SLVT share | at most 32% | 14.12% of 120,068 cells |
+| Static IR drop | 2% per rail | VDD 1.30%, VSS 1.52% |
+| Power | | 128.8 mW (estimate) |
+| Size | about 48,000 cells (ceiling 96,000) | 95,292 after synthesis, 120,068 after layout (see doc/plan.rst, Choice of `LINES`) |
+| Hold buffers | | 4,309, all from the route stage |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (clean clone of ed23d5f): SIGNOFF OPEN, 25 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 94 added, 46 removed; setup +35.7 ps, hold +6.1 ps |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (clean clone of b1feafa): SIGNOFF OPEN, 25 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 116 added, 57 removed; setup +5.1 ps, hold +7.1 ps |
 
 ## Status
 
-**The RTL of commit ed23d5f mends seven defects at the ports found after release 1.0, and both builds of its
-new layout are signed off except for the pending items.** The configuration table holds a third picture until the
-current one is done, takes a returning owner's copy after any number of pictures, filters pictures 4,096
-samples wide, and drops a waiting picture when an owner offers a copy later than the latest picture
-taken; events leave through one queue and none is lost; each stray event names its own side's picture;
-and a port assembles its next side while a complete one waits (runs/12-port-mends.rst,
-runs/14-event-order.rst). Commit b8e7b22 sends a port's stray event after the format events made before
-it, so that events leave at most 129 cycles out of the order made (doc/interface.rst, Events); at ed23d5f a
-stray event could wait behind any number of later format events of its port. The layout of b8e7b22 is not
-yet made, so the figures below are those of ed23d5f. Two throughput figures are not met, so the `whole_picture+vertical_windows` run
-fails (first open item below).
+**The RTL of commit b1feafa mends the defects at the ports found after release 1.0 but one, and both builds
+of its new layout are signed off except for the pending items.** The configuration table holds a third picture
+until the current one is done, takes a returning owner's copy after any number of pictures, filters
+pictures 4,096 samples wide, and drops a waiting picture when an owner offers a copy later than the latest
+picture taken; events leave through one queue, at most 129 cycles out of the order made, and none is lost,
+each port's own events in the order made; each stray event names its own side's picture; a port assembles
+its next side while a complete one waits; and the engine serves sides that waited first, so that the whole
+4K picture is back above its release 1.0 figure (runs/12-port-mends.rst, runs/14-event-order.rst,
+runs/15-grant-order.rst, runs/16-stray-order.rst). The four-column vertical-only window (461 against 500)
+is not met, so the `whole_picture+vertical_windows` run fails (first open item below).
 
-One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of ed23d5f with an empty build
-folder built both builds and ran the frozen build's whole sign-off from 06:16 to 07:52 UTC on
-2026-12-25: SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending
-items. The late build's whole run followed in the same command, from 07:52 to 09:33 UTC: SIGNOFF OPEN, 25
+One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of b1feafa with an empty build
+folder built both builds and ran the frozen build's whole sign-off from 11:42 to 13:33 UTC on 2026-12-25:
+SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending items.
+The late build's whole run followed in the same command, from 13:33 to 15:18 UTC: SIGNOFF OPEN, 25
 checks passed, open only the same pending items, no cell moved. The own checks, the pin-order checks and
 the engine's unit test on the late change passed on both builds, and both hand-offs read back PASS; the
-command ended with exit status 0 at 09:42 UTC.
-Another clean clone, with the scan reorder's file fix of the next commit, rebuilt the frozen layout to the
-same final DEF, GDS, netlist and SPEF, byte for byte (runs/14-event-order.rst). This is not a release.
+command ended with exit status 0 at 15:25 UTC.
+Later commits change the bench and documents only: 8ee4934 adds the horizontal-only windows to the latency
+run, and `signoff run --only lock,design,bench` on it passed every run but the pending one. This is not a
+release.
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
 clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
@@ -78,42 +78,43 @@ engine, which refuses every value but 4 at elaboration.
 
 Open:
 
-- Throughput in vertical-only work: 466, 448 and 418 segments each 1,000 cycles in the three windows
-  of the `whole_picture+vertical_windows` run, against 500. A port takes its next side two cycles after
-  the last at best, and a region's crossing passes hold fixed slots after its lower pass (only the right
-  one may yield for a cycle), so no schedule fills every engine slot; write-back credits also run short.
-  Trials with 22 credits and a favoured port reached 497, 498 and 441 (`staged/throughput_favour.patch`,
-  which applies to e6be16b, runs/14-event-order.rst); they are not taken, since no window reaches 500
-  and the credits' 1,950 flops do not fit the frozen outline at its utilization. A one-cycle port
-  turnaround and crossing passes without fixed slots were not tried.
-- The whole 3840x2160 picture takes 3,113 cycles from its first side to its last segment, 482 segments
-  each 1,000 cycles, against 488 at release 1.0: since the assembler change of fa14531, the port that
-  sends only second sides loses engine rounds to the others. The steady window (504) meets the target.
-  The favoured port alone gave 3,043 cycles (493) on this RTL, with vertical windows of 463, 463 and 400,
-  and the `refused` run then failed on the timing-dependent expectation listed below.
+- Throughput in vertical-only work: the four-column window of the `whole_picture+vertical_windows` run
+  gives 461 segments each 1,000 cycles against 500 (the two 2x2 windows give 500 and 502, and the whole
+  picture passes with 492). Its middle ports also carry the outer spans' second sides, a port takes its
+  next side two cycles after the last at best, and a region's crossing passes hold fixed slots after its
+  lower pass, so those ports wait behind runs of the slots and lose about 9% of their beats
+  (runs/15-grant-order.rst). A one-cycle port turnaround and crossing passes without fixed slots were not
+  tried. The trials of `staged/throughput_favour.patch` (22 credits and a favoured port, which applies to
+  e6be16b) are not taken, since the credits' 1,950 flops do not fit the frozen outline.
 - Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
-  alone, coverage is 99.09% of lines and 98.99% of branches, and the mutants are caught 30 of 30 and 18
-  of 20.
-- Hold buffers: 3,611 against an aim of 2,000, all from the route stage. In release 1.0, about
+  alone (b1feafa), coverage is 99.10% of lines and 99.01% of branches, and the mutants are caught 30 of 30
+  and 18 of 20.
+- Setup slack is +4.7 ps at the slow corner (+35.6 ps on the layout of ed23d5f). The worst paths run from
+  the read data of the horizontal strip and record macros to the engine's pass register, whose select
+  gates were placed up to 100 fF of wire away from the macro pins; the ECO stage buffered them from -99.1 ps
+  on the extracted wires (runs/16-stray-order.rst).
+- Hold buffers: 4,309 against an aim of 2,000, all from the route stage (3,611 on the layout of ed23d5f,
+  3,953 on a trial layout of the stray mend alone). In release 1.0, about
   3,000 of its 3,755 were on functional paths between gated clock branches and input ports. A register
   tree built to a 15 ps skew goal gave more hold buffers (4,238 against 3,608 at the route stage,
   runs/11-release-1.0.rst), so the default tree was kept, with at most 100 um between clock cells.
-- Global routing overflow: 20,417 tracks on 10,037 gcell edges before repair (14,985 on the layout of
-  3cae081, 8,360 in release 1.0), all but 44 horizontal and with free tracks, most in the gap over the
+- Global routing overflow: 9,368 tracks on 6,623 gcell edges before repair (20,417 on the layout of
+  ed23d5f, 8,360 in release 1.0), all but 13 horizontal, most in the gap over the
   vertical group's channel under the wall. It was not removed; detailed routing leaves no violation, after
   one round of rerouting where needed.
-- The vertical group's strip write register (`u_strip_store.g_held[4]`) spreads over x 16 to 241 um
+- The vertical group's strip write register (`u_strip_store.g_held[4]`) spreads over x 17 to 242 um
   instead of standing beside the group; holding it in the gap made congestion worse in the old floorplan,
   and it was not tried in the new one.
-- The design holds 94,862 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
-  estimate of 48,000, with 25,238 registers, most of them in the region half-buffers and the write-back
+- The design holds 95,292 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
+  estimate of 48,000, with 25,265 registers, most of them in the region half-buffers and the write-back
   queue. Only `LINES` = 4 is implemented. From the unit counts of release 1.0, `LINES` = 2 would give
   about 86,700 cells at half the throughput target and `LINES` = 8 about 101,000, over the ceiling, so
   `LINES` stays at 4 (doc/plan.rst).
-- The bench's `refused` run expects code 3 for a late copy of a refused picture. When a later picture is
-  refused before that copy arrives, the Stitcher interface gives code 4, so the run passes only while the
-  traffic keeps that order. The favoured-port trial above moved the traffic so that a late copy of
-  picture 1 came after picture 2's refusal, and the block's code 4 failed the run.
+- The bench's `refused` run expects a one-region picture to be done within 32 cycles of the cycle in which
+  its order model lets it in, and that model lets it in at once after a refused picture, while the block
+  holds it until the current picture is done. The run passes with the traffic of this RTL, but a variant
+  of the grant order that was not kept failed it (36 cycles), so the expectation depends on timing. The
+  bench was not changed for it.
 - Layouts in which a crossing point has a horizontal span on one side only (one region of the full
   height beside stacked regions) are refused with code 3.
 - After a format error the core must send the broken packet again before the next packet of that
