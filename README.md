@@ -91,8 +91,8 @@ Open:
   and 18 of 20.
 - Setup slack is +4.7 ps at the slow corner (+35.6 ps on the layout of ed23d5f). The worst paths run from
   the read data of the horizontal strip and record macros to the engine's pass register, whose select
-  gates were placed up to 100 fF of wire away from the macro pins; the ECO stage buffered them from -99.1 ps
-  on the extracted wires (runs/16-stray-order.rst).
+  gates were placed behind 89 to 107 fF of unbuffered wire from the macro pins; the ECO stage buffered them
+  from -99.1 ps on the extracted wires (runs/16-stray-order.rst).
 - Hold buffers: 4,309 against an aim of 2,000, all from the route stage (3,611 on the layout of ed23d5f,
   3,953 on a trial layout of the stray mend alone). In release 1.0, about
   3,000 of its 3,755 were on functional paths between gated clock branches and input ports. A register
