@@ -70,8 +70,9 @@ The layout
 A first clean clone, of b8e7b22 with the stray mend alone, was laid out (setup +19.0 ps and hold +6.1 ps
 after the ECO stage, 3,953 hold buffers); its sign-off run was stopped once the grant order change was
 ready, and after the disk had filled under it. The flow then ran unchanged on the RTL of b1feafa in a clean
-clone with an empty build folder (``make eco``, 4 threads, 11:17 to 11:31 UTC). Synthesis gave 95,292 cells (95,227 for the stray mend alone in a clean
-clone of b8e7b22, 94,862 at ed23d5f). The floorplan stage kept the frozen outline.
+clone with an empty build folder (``make eco``, 4 threads, 11:17 to 11:31 UTC). Synthesis gave 95,292
+cells (95,227 for the stray mend alone in a clean clone of b8e7b22, 94,862 at ed23d5f). The floorplan stage
+kept the frozen outline.
 
 ======================================  ===================  ===================
 Figure (flow's own)                     ed23d5f              b1feafa
