@@ -405,10 +405,15 @@ module crossing_control
     crossing <= crossing_next;
   end
 
-  // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register
+  // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register, or while
+  // the region's left pass waits
   logic crossing_wait;
+  logic left_slip;
+  logic left_hold_clk;
+  logic left_hold_valid;
+  engine_in_t left_hold;
 
-  assign crossing_wait = crossing_valid & e0_valid;
+  assign crossing_wait = crossing_valid & (e0_valid | left_hold_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -418,10 +423,37 @@ module crossing_control
     end
   end
 
-  // Drive the crossing input, the left pass of a completing region first
+  // Hold a region's left pass for one cycle when the tracker has given its slot to the E0 register
+  // Its right pass then waits in the crossing register for the cycle after. Both are built from the result
+  // register, so the left pass is kept whole.
+  assign left_slip = left_pass.valid & e0_valid;
+
+  clock_gate u_gate_left_hold (
+    .clk(clk),
+    .enable(left_slip),
+    .scan_en(scan_en),
+    .gated_clk(left_hold_clk)
+  );
+
+  always_ff @(posedge left_hold_clk) begin
+    left_hold <= left_pass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_hold_valid <= 1'b0;
+    end else begin
+      left_hold_valid <= left_slip;
+    end
+  end
+
+  // Drive the crossing input: the left pass of a completing region first, then a held left pass
   always_comb begin
     if (left_pass.valid) begin
       xing_in = left_pass;
+      xing_in.valid = ~e0_valid;
+    end else if (left_hold_valid) begin
+      xing_in = left_hold;
     end else begin
       xing_in = crossing;
       xing_in.valid = crossing_valid & ~e0_valid;
@@ -452,6 +484,8 @@ module crossing_control
         else $error("a crossing pass other than a region's right pass waits");
       assert (!(crossing_wait && waited))
         else $error("a crossing pass waits a second cycle");
+      assert (!(left_hold_valid && (e0_valid || left_pass.valid)))
+        else $error("a held left crossing pass meets another pass");
       assert (!((upper_write || tile_store) && (result.tag.done0.valid || result.tag.done1.valid)))
         else $error("done tags on a stored vertical result would be lost");
     end
