@@ -276,6 +276,8 @@ module crossing_control
             else $error("tile buffer %0d completed by a vertical pass without exactly its other half", tile);
           assert (record_loaded[tile] == 4'hf)
             else $error("tile buffer %0d completed before its four records", tile);
+          assert (!(e0_valid && (load || rows_write != 2'b00)))
+            else $error("tile buffer %0d written in the cycle its held left crossing pass was completed", tile);
         end
         if (tile_go_valid && tile_go_buffer == 1'(tile)) begin
           assert (tile_filled[tile][0] == 2'b11 && tile_filled[tile][1] == 2'b11 && record_loaded[tile] == 4'hf)
@@ -286,19 +288,82 @@ module crossing_control
   end
 
   // Select the stored half of the completing region
-  strip_t slot_left_selected;
   strip_t slot_right_selected;
-  xrec_t xrec_p_selected;
   xrec_t xrec_q_selected;
   logic done_buffer;
 
-  assign slot_left_selected = slot_left[result.tag.slot][result.tag.half_buffer];
   assign slot_right_selected = slot_right[result.tag.slot][result.tag.half_buffer];
-  assign xrec_p_selected = slot_xrec_p[result.tag.slot][result.tag.half_buffer];
   assign xrec_q_selected = slot_xrec_q[result.tag.slot][result.tag.half_buffer];
   assign done_buffer = result.tag.tile_buffer;
 
-  // Build the left pass straight from the result register
+  // Hold a region's left pass for one cycle when the tracker has given its slot to the E0 register
+  // Only the parts that come from the result register are kept: the region's flags, its tag and the forwarded
+  // half. The stored half and the records stay in their buffers for that cycle, since a write in the cycle of
+  // the completing result lands only after it. The region's right pass waits in the crossing register.
+  logic left_slip;
+  logic left_hold_clk;
+  logic left_hold_valid;
+  logic hold_lower;
+  logic hold_tile;
+  logic hold_forward_lower;
+  tag_t hold_tag;
+  strip_t hold_strip;
+  strip_t forward_left;
+
+  assign forward_left = (lower_pass || forward_lower) ? forward_lower_left : forward_upper_left;
+  assign left_slip = (lower_pass || tile_done) && e0_valid;
+
+  clock_gate u_gate_left_hold (
+    .clk(clk),
+    .enable(left_slip),
+    .scan_en(scan_en),
+    .gated_clk(left_hold_clk)
+  );
+
+  always_ff @(posedge left_hold_clk) begin
+    hold_lower <= lower_pass;
+    hold_tile <= tile_done;
+    hold_forward_lower <= forward_lower;
+    hold_tag <= crossing_tag(result.tag, 1'b0, 1'b0, result.tag.y);
+    hold_strip <= forward_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_hold_valid <= 1'b0;
+    end else begin
+      left_hold_valid <= left_slip;
+    end
+  end
+
+  // Build the left pass from the result register, or from the held parts
+  logic src_lower;
+  logic src_tile;
+  logic src_forward_lower;
+  tag_t src_tag;
+  strip_t src_strip;
+  logic [9:0] left_y;
+  logic left_buffer;
+
+  always_comb begin
+    if (left_hold_valid) begin
+      src_lower = hold_lower;
+      src_tile = hold_tile;
+      src_forward_lower = hold_forward_lower;
+      src_tag = hold_tag;
+      src_strip = hold_strip;
+    end else begin
+      src_lower = lower_pass;
+      src_tile = tile_done;
+      src_forward_lower = forward_lower;
+      src_tag = result.tag;
+      src_strip = forward_left;
+    end
+  end
+
+  assign left_y = (src_tile && !src_forward_lower) ? src_tag.y + 10'd1 : src_tag.y;
+  assign left_buffer = src_tag.tile_buffer;
+
   engine_in_t left_pass;
   engine_in_t right_pass;
   logic [9:0] region_y;
@@ -307,28 +372,34 @@ module crossing_control
 
   always_comb begin
     left_pass = '0;
-    left_pass.valid = lower_pass || tile_done;
+    left_pass.valid = src_lower || src_tile;
     left_pass.kind = PASS_XING;
-    left_pass.xing_interior = lower_pass;
-    left_pass.tile_block = tile_done && result.tag.xing_block;
-    left_pass.chroma_en = tile_done || region_y[1:0] == 2'd0;
-    left_pass.tag = crossing_tag(result.tag, 1'b0, tile_done, region_y);
-    if (lower_pass) begin
-      left_pass.p_strip = slot_left_selected;
-      left_pass.q_strip = forward_lower_left;
-      left_pass.p_rec = interior_record(xrec_p_selected, 1'b0, result.tag.pic, result.tag.x - 10'd1, region_y);
-      left_pass.q_rec = interior_record(result.tag.xrec_p, 1'b1, result.tag.pic, result.tag.x - 10'd1, region_y);
+    left_pass.xing_interior = src_lower;
+    left_pass.tile_block = src_tile && src_tag.xing_block;
+    left_pass.chroma_en = src_tile || left_y[1:0] == 2'd0;
+    left_pass.tag = crossing_tag(src_tag, 1'b0, src_tile, left_y);
+    if (src_lower) begin
+      left_pass.p_strip = slot_left[src_tag.slot][src_tag.half_buffer];
+      left_pass.q_strip = src_strip;
+      left_pass.p_rec = interior_record(slot_xrec_p[src_tag.slot][src_tag.half_buffer], 1'b0, src_tag.pic,
+                                        src_tag.x - 10'd1, left_y);
+      left_pass.q_rec = interior_record(src_tag.xrec_p, 1'b1, src_tag.pic, src_tag.x - 10'd1, left_y);
     end else begin
-      left_pass.p_strip = forward_lower ? tile_left[done_buffer][0] : forward_upper_left;
-      left_pass.q_strip = forward_lower ? forward_lower_left : tile_left[done_buffer][1];
-      left_pass.p_rec = tile_record[done_buffer][0];
-      left_pass.q_rec = tile_record[done_buffer][1];
+      left_pass.p_strip = src_forward_lower ? tile_left[left_buffer][0] : src_strip;
+      left_pass.q_strip = src_forward_lower ? src_strip : tile_left[left_buffer][1];
+      left_pass.p_rec = tile_record[left_buffer][0];
+      left_pass.q_rec = tile_record[left_buffer][1];
     end
   end
 
-  // Build the right pass for the crossing register
+  // Build the right pass for the crossing register, from the result register alone
   always_comb begin
-    right_pass = left_pass;
+    right_pass = '0;
+    right_pass.valid = lower_pass || tile_done;
+    right_pass.kind = PASS_XING;
+    right_pass.xing_interior = lower_pass;
+    right_pass.tile_block = tile_done && result.tag.xing_block;
+    right_pass.chroma_en = tile_done || region_y[1:0] == 2'd0;
     right_pass.tag = crossing_tag(result.tag, 1'b1, tile_done, region_y);
     if (lower_pass) begin
       right_pass.p_strip = slot_right_selected;
@@ -408,10 +479,6 @@ module crossing_control
   // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register, or while
   // the region's left pass waits
   logic crossing_wait;
-  logic left_slip;
-  logic left_hold_clk;
-  logic left_hold_valid;
-  engine_in_t left_hold;
 
   assign crossing_wait = crossing_valid & (e0_valid | left_hold_valid);
 
@@ -423,37 +490,11 @@ module crossing_control
     end
   end
 
-  // Hold a region's left pass for one cycle when the tracker has given its slot to the E0 register
-  // Its right pass then waits in the crossing register for the cycle after. Both are built from the result
-  // register, so the left pass is kept whole.
-  assign left_slip = left_pass.valid & e0_valid;
-
-  clock_gate u_gate_left_hold (
-    .clk(clk),
-    .enable(left_slip),
-    .scan_en(scan_en),
-    .gated_clk(left_hold_clk)
-  );
-
-  always_ff @(posedge left_hold_clk) begin
-    left_hold <= left_pass;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      left_hold_valid <= 1'b0;
-    end else begin
-      left_hold_valid <= left_slip;
-    end
-  end
-
   // Drive the crossing input: the left pass of a completing region first, then a held left pass
   always_comb begin
     if (left_pass.valid) begin
       xing_in = left_pass;
       xing_in.valid = ~e0_valid;
-    end else if (left_hold_valid) begin
-      xing_in = left_hold;
     end else begin
       xing_in = crossing;
       xing_in.valid = crossing_valid & ~e0_valid;
@@ -476,7 +517,7 @@ module crossing_control
     if (!rst) begin
       assert ($countones({load_right, tile_go_valid, go_pending}) <= 1)
         else $error("two crossing passes compete for the crossing register");
-      assert (!(left_pass.valid && crossing_valid))
+      assert (!((lower_pass || tile_done) && crossing_valid))
         else $error("a completing region meets a pending crossing pass");
       assert (!(crossing_wait && crossing_enable))
         else $error("a waiting crossing pass would be overwritten");
@@ -484,7 +525,7 @@ module crossing_control
         else $error("a crossing pass other than a region's right pass waits");
       assert (!(crossing_wait && waited))
         else $error("a crossing pass waits a second cycle");
-      assert (!(left_hold_valid && (e0_valid || left_pass.valid)))
+      assert (!(left_hold_valid && (e0_valid || lower_pass || tile_done)))
         else $error("a held left crossing pass meets another pass");
       assert (!((upper_write || tile_store) && (result.tag.done0.valid || result.tag.done1.valid)))
         else $error("done tags on a stored vertical result would be lost");
