@@ -166,6 +166,7 @@ module crossing_control
   logic [1:0] tile_filled [2][2];
   logic [3:0] record_loaded [2];
   logic tile_read [2];
+  logic [1:0] tile_write;
 
   // Delay a tile go by a cycle for its right pass
   logic go_pending;
@@ -197,6 +198,7 @@ module crossing_control
     assign load = tile_load_valid && tile_load_buffer == 1'(tile);
     assign strip_load = load && tile_load_strip_valid;
     assign tile_read[tile] = (tile_done && result.tag.tile_buffer == 1'(tile)) || (go_pending && go_buffer == 1'(tile));
+    assign tile_write[tile] = load || rows_write != 2'b00;
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       assign rows_write[half] = tile_store && result.tag.tile_buffer == 1'(tile) && result.tag.half_buffer == 1'(half);
@@ -287,15 +289,6 @@ module crossing_control
     end
   end
 
-  // Select the stored half of the completing region
-  strip_t slot_right_selected;
-  xrec_t xrec_q_selected;
-  logic done_buffer;
-
-  assign slot_right_selected = slot_right[result.tag.slot][result.tag.half_buffer];
-  assign xrec_q_selected = slot_xrec_q[result.tag.slot][result.tag.half_buffer];
-  assign done_buffer = result.tag.tile_buffer;
-
   // Hold a region's left pass for one cycle when the tracker has given its slot to the E0 register
   // Only the parts that come from the result register are kept: the region's flags, its tag and the forwarded
   // half. The stored half and the records stay in their buffers for that cycle, since a write in the cycle of
@@ -365,10 +358,6 @@ module crossing_control
   assign left_buffer = src_tag.tile_buffer;
 
   engine_in_t left_pass;
-  engine_in_t right_pass;
-  logic [9:0] region_y;
-
-  assign region_y = (tile_done && !forward_lower) ? result.tag.y + 10'd1 : result.tag.y;
 
   always_comb begin
     left_pass = '0;
@@ -392,29 +381,7 @@ module crossing_control
     end
   end
 
-  // Build the right pass for the crossing register, from the result register alone
-  always_comb begin
-    right_pass = '0;
-    right_pass.valid = lower_pass || tile_done;
-    right_pass.kind = PASS_XING;
-    right_pass.xing_interior = lower_pass;
-    right_pass.tile_block = tile_done && result.tag.xing_block;
-    right_pass.chroma_en = tile_done || region_y[1:0] == 2'd0;
-    right_pass.tag = crossing_tag(result.tag, 1'b1, tile_done, region_y);
-    if (lower_pass) begin
-      right_pass.p_strip = slot_right_selected;
-      right_pass.q_strip = forward_lower_right;
-      right_pass.p_rec = interior_record(xrec_q_selected, 1'b0, result.tag.pic, result.tag.x, region_y);
-      right_pass.q_rec = interior_record(result.tag.xrec_q, 1'b1, result.tag.pic, result.tag.x, region_y);
-    end else begin
-      right_pass.p_strip = forward_lower ? tile_right[done_buffer][0] : forward_upper_right;
-      right_pass.q_strip = forward_lower ? forward_lower_right : tile_right[done_buffer][1];
-      right_pass.p_rec = tile_record[done_buffer][2];
-      right_pass.q_rec = tile_record[done_buffer][3];
-    end
-  end
-
-  // Build the passes of a tile go from the stored halves
+  // Build the passes of a tile go from the stored halves, in the two cycles after the go
   engine_in_t go_left_pass;
   engine_in_t go_right_pass;
 
@@ -422,13 +389,13 @@ module crossing_control
     go_left_pass = '0;
     go_left_pass.valid = 1'b1;
     go_left_pass.kind = PASS_XING;
-    go_left_pass.tile_block = tile_go_tag.xing_block;
+    go_left_pass.tile_block = go_tag.xing_block;
     go_left_pass.chroma_en = 1'b1;
-    go_left_pass.tag = crossing_tag(tile_go_tag, 1'b0, 1'b1, tile_go_tag.y);
-    go_left_pass.p_strip = tile_left[tile_go_buffer][0];
-    go_left_pass.q_strip = tile_left[tile_go_buffer][1];
-    go_left_pass.p_rec = tile_record[tile_go_buffer][0];
-    go_left_pass.q_rec = tile_record[tile_go_buffer][1];
+    go_left_pass.tag = crossing_tag(go_tag, 1'b0, 1'b1, go_tag.y);
+    go_left_pass.p_strip = tile_left[go_buffer][0];
+    go_left_pass.q_strip = tile_left[go_buffer][1];
+    go_left_pass.p_rec = tile_record[go_buffer][0];
+    go_left_pass.q_rec = tile_record[go_buffer][1];
   end
 
   always_comb begin
@@ -445,24 +412,75 @@ module crossing_control
   end
 
   // Crossing register: the right pass of a region, or either pass of a tile go
+  // It keeps what the pass takes from the result register (a region's flags, its tag and the forwarded half)
+  // and the pass is built when it issues. The stored halves and records stay in their buffers until then: the
+  // checks below hold writes off them, and a tile go's tag and buffer stay in their registers for both passes.
+  typedef enum logic [1:0] {
+    CROSS_RIGHT = 2'd0,
+    CROSS_GO_LEFT = 2'd1,
+    CROSS_GO_RIGHT = 2'd2
+  } cross_e;
+
   logic load_right;
   logic crossing_enable;
   logic crossing_clk;
+  logic right_clk;
   logic crossing_valid;
-  engine_in_t crossing_next;
+  cross_e cross_kind;
+  logic cross_lower;
+  logic cross_tile;
+  logic cross_forward_lower;
+  tag_t cross_tag;
+  strip_t cross_strip;
+  logic [9:0] right_y;
   engine_in_t crossing;
 
   assign load_right = lower_pass || tile_done;
   assign crossing_enable = load_right || tile_go_valid || go_pending;
 
+  clock_gate u_gate_right (
+    .clk(clk),
+    .enable(load_right),
+    .scan_en(scan_en),
+    .gated_clk(right_clk)
+  );
+
+  always_ff @(posedge right_clk) begin
+    cross_lower <= lower_pass;
+    cross_tile <= tile_done;
+    cross_forward_lower <= forward_lower;
+    cross_tag <= result.tag;
+    cross_strip <= (lower_pass || forward_lower) ? forward_lower_right : forward_upper_right;
+  end
+
+  assign right_y = (cross_tile && !cross_forward_lower) ? cross_tag.y + 10'd1 : cross_tag.y;
+
   always_comb begin
-    if (load_right) begin
-      crossing_next = right_pass;
-    end else if (tile_go_valid) begin
-      crossing_next = go_left_pass;
-    end else begin
-      crossing_next = go_right_pass;
-    end
+    case (cross_kind)
+      CROSS_GO_LEFT: crossing = go_left_pass;
+      CROSS_GO_RIGHT: crossing = go_right_pass;
+      default: begin
+        crossing = '0;
+        crossing.valid = 1'b1;
+        crossing.kind = PASS_XING;
+        crossing.xing_interior = cross_lower;
+        crossing.tile_block = cross_tile && cross_tag.xing_block;
+        crossing.chroma_en = cross_tile || right_y[1:0] == 2'd0;
+        crossing.tag = crossing_tag(cross_tag, 1'b1, cross_tile, right_y);
+        if (cross_lower) begin
+          crossing.p_strip = slot_right[cross_tag.slot][cross_tag.half_buffer];
+          crossing.q_strip = cross_strip;
+          crossing.p_rec = interior_record(slot_xrec_q[cross_tag.slot][cross_tag.half_buffer], 1'b0, cross_tag.pic,
+                                           cross_tag.x, right_y);
+          crossing.q_rec = interior_record(cross_tag.xrec_q, 1'b1, cross_tag.pic, cross_tag.x, right_y);
+        end else begin
+          crossing.p_strip = cross_forward_lower ? tile_right[cross_tag.tile_buffer][0] : cross_strip;
+          crossing.q_strip = cross_forward_lower ? cross_strip : tile_right[cross_tag.tile_buffer][1];
+          crossing.p_rec = tile_record[cross_tag.tile_buffer][2];
+          crossing.q_rec = tile_record[cross_tag.tile_buffer][3];
+        end
+      end
+    endcase
   end
 
   clock_gate u_gate_crossing (
@@ -473,7 +491,7 @@ module crossing_control
   );
 
   always_ff @(posedge crossing_clk) begin
-    crossing <= crossing_next;
+    cross_kind <= load_right ? CROSS_RIGHT : (tile_go_valid ? CROSS_GO_LEFT : CROSS_GO_RIGHT);
   end
 
   // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register, or while
@@ -515,6 +533,20 @@ module crossing_control
   // Check that crossing passes never meet
   always_ff @(posedge clk) begin
     if (!rst) begin
+      // A pass built when it issues finds its buffers as they were when it was made
+      assert (!(crossing_wait && cross_kind == CROSS_RIGHT && cross_lower && upper_write
+                && result.tag.slot == cross_tag.slot && result.tag.half_buffer == cross_tag.half_buffer))
+        else $error("slot half of a waiting right crossing pass written");
+      for (int tile = 0; tile < 2; tile++) begin
+        if (tile_write[tile]) begin
+          assert (!(tile_go_valid && tile_go_buffer == 1'(tile)))
+            else $error("tile buffer %0d written in the cycle of its tile go", tile);
+          assert (!(go_pending && go_buffer == 1'(tile)))
+            else $error("tile buffer %0d written before the right pass of its tile go", tile);
+          assert (!(crossing_wait && cross_kind == CROSS_RIGHT && cross_tile && cross_tag.tile_buffer == 1'(tile)))
+            else $error("tile buffer %0d of a waiting right crossing pass written", tile);
+        end
+      end
       assert ($countones({load_right, tile_go_valid, go_pending}) <= 1)
         else $error("two crossing passes compete for the crossing register");
       assert (!((lower_pass || tile_done) && crossing_valid))
