@@ -522,15 +522,9 @@ module boundary_tracker
   // Crossing input reservations, bit k for the E0 register k cycles ahead
   // A region's right crossing pass may give its slot to an issued pass and go one cycle later when that slot
   // is free. Only passes that send no beat of their own may take it, since a region's quadrants leave together.
-  // A region's left crossing pass may likewise give its slot, once, when the slot after its right pass is free:
-  // the left pass then waits a cycle in the crossing control and both passes go one cycle later. Where ports
-  // carry two spans each, the crossing passes' fixed slots otherwise keep the ports' sides a second cycle late,
-  // which costs their streams a cycle.
   logic [7:0] reserved;
   logic [7:0] flexible;
-  logic [7:0] flexible_left;
   logic slot_yield;
-  logic left_yield;
   logic [4:0] credits;
 
   // Classify the complete sides
@@ -541,8 +535,6 @@ module boundary_tracker
   logic [3:0] want_tile;
   logic [3:0] want_engine;
   logic [3:0] can_engine;
-  logic [3:0] no_beat;
-  logic [3:0] alone;
   logic [3:0] needs_slot;
   logic [3:0][4:0] port_group;
   logic [4:0] read_request;
@@ -581,22 +573,12 @@ module boundary_tracker
       want_write[q] = ready[q] & (p.action == ACTION_SIDE) & ~p.second & ~hit_held[q] & p.first_ok
                       & ~(needs_slot[q] & ~allocate_ok[p.entry]) & ~want_pair[q] & ~(p.side & want_pair[p.partner]);
       want_engine[q] = ready[q] & (p.action == ACTION_SIDE) & (hit_held[q] | p.second) | want_pair[q];
+      can_engine[q] = want_engine[q] & (~reserved[2] | (slot_yield & (p.lower | (p.credits == 3'd0))))
+                      & ~(p.lower & (reserved[6] | reserved[7]))
+                      & ((p.credits == 3'd4) ? credit_ok4 : ((p.credits == 3'd2) ? credit_ok2 : 1'b1));
       if (ready[q] & (p.action == ACTION_SIDE) & p.second & ~hit_held[q]) begin
         read_request = read_request | port_group[q];
       end
-    end
-    for (int q = 0; q < 4; q++) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      plan_t p;
-      /* verilator lint_on UNUSEDSIGNAL */
-      p = plan[q];
-      // A crossing pass's slot goes only to a pass that sends no beat of its own; a left pass's slot only to the
-      // one side that wants the engine, since moving the pair holds any other waiting side a further cycle
-      no_beat[q] = p.lower | (p.credits == 3'd0);
-      alone[q] = (want_engine & ~(4'b0001 << q)) == 4'b0000;
-      can_engine[q] = want_engine[q] & (~reserved[2] | (slot_yield & no_beat[q]) | (left_yield & no_beat[q] & alone[q]))
-                      & ~(p.lower & (reserved[6] | reserved[7]))
-                      & ((p.credits == 3'd4) ? credit_ok4 : ((p.credits == 3'd2) ? credit_ok2 : 1'b1));
     end
   end
 
@@ -884,23 +866,19 @@ module boundary_tracker
   // Reservations and credits
   logic [7:0] reserve_new;
   logic [7:0] flexible_new;
-  logic [7:0] flexible_left_new;
   logic [7:0] reserve_moved;
   logic slip;
-  logic slip_left;
   logic [2:0] credit_use;
 
   always_comb begin
     reserve_new = 8'd0;
     flexible_new = 8'd0;
-    flexible_left_new = 8'd0;
     credit_use = 3'd0;
     if (engine_grant) begin
       credit_use = winner.credits;
       if (winner.lower) begin
         reserve_new[6] = 1'b1;
         reserve_new[7] = 1'b1;
-        flexible_left_new[6] = 1'b1;
         flexible_new[7] = 1'b1;
       end
     end
@@ -911,20 +889,14 @@ module boundary_tracker
     end
   end
 
-  // Move a right crossing pass one slot later when an issued pass takes its slot, and both passes of a region
-  // one slot later when an issued pass takes its left pass's slot
+  // Move a right crossing pass one slot later when an issued pass takes its slot
   assign slip = engine_grant & flexible[2];
-  assign slip_left = engine_grant & flexible_left[2];
 
   always_comb begin
     reserve_moved = reserved;
     if (slip) begin
       reserve_moved[2] = 1'b0;
       reserve_moved[3] = 1'b1;
-    end
-    if (slip_left) begin
-      reserve_moved[2] = 1'b0;
-      reserve_moved[4] = 1'b1;
     end
   end
 
@@ -955,18 +927,14 @@ module boundary_tracker
     if (rst) begin
       reserved <= 8'd0;
       flexible <= 8'd0;
-      flexible_left <= 8'd0;
       slot_yield <= 1'b0;
-      left_yield <= 1'b0;
       credits <= CREDITS_FULL;
       ok2_by_return <= 3'b111;
       ok4_by_return <= 3'b111;
     end else begin
       reserved <= (reserve_moved | reserve_new) >> 1;
-      flexible <= ((flexible & ~{5'd0, slip, 2'd0} & ~{4'd0, slip_left, 3'd0}) | flexible_new) >> 1;
-      flexible_left <= ((flexible_left & ~{5'd0, slip_left, 2'd0}) | flexible_left_new) >> 1;
-      slot_yield <= flexible[3] & ~reserved[4] & ~slip_left;
-      left_yield <= flexible_left[3] & ~reserved[5];
+      flexible <= ((flexible & ~{5'd0, slip, 2'd0}) | flexible_new) >> 1;
+      slot_yield <= flexible[3] & ~reserved[4];
       case (credit_use)
         3'd4: begin
           credits <= credits_after[2];
@@ -1431,16 +1399,10 @@ module boundary_tracker
         else $error("engine input register valid in a cycle reserved for a crossing pass");
       assert (slot_yield == (flexible[2] & ~reserved[3]))
         else $error("slot yield flag disagrees with the reservations");
-      assert (left_yield == (flexible_left[2] & ~reserved[4]))
-        else $error("left yield flag disagrees with the reservations");
-      assert (~((slip | slip_left) & ~winner.lower & (winner.credits != 3'd0)))
-        else $error("a pass with write-back beats took a crossing pass's slot");
-      assert (~(slip_left & ~alone[engine_port]))
-        else $error("a left crossing pass gave its slot while another side wanted the engine");
-      assert (((flexible | flexible_left) & ~reserved) == 8'd0)
+      assert (~(slip & ~winner.lower & (winner.credits != 3'd0)))
+        else $error("a pass with write-back beats took a right crossing pass's slot");
+      assert ((flexible & ~reserved) == 8'd0)
         else $error("flexible crossing pass without a reservation");
-      assert ((flexible & flexible_left) == 8'd0)
-        else $error("a reservation is flexible both as a left and as a right crossing pass");
       assert ({2'b0, credit_use} <= credits + {3'b0, credit_return})
         else $error("write-back credits overdrawn");
       assert (credits - {2'b0, credit_use} + {3'b0, credit_return} <= CREDITS_FULL)

@@ -166,7 +166,6 @@ module crossing_control
   logic [1:0] tile_filled [2][2];
   logic [3:0] record_loaded [2];
   logic tile_read [2];
-  logic [1:0] tile_write;
 
   // Delay a tile go by a cycle for its right pass
   logic go_pending;
@@ -198,7 +197,6 @@ module crossing_control
     assign load = tile_load_valid && tile_load_buffer == 1'(tile);
     assign strip_load = load && tile_load_strip_valid;
     assign tile_read[tile] = (tile_done && result.tag.tile_buffer == 1'(tile)) || (go_pending && go_buffer == 1'(tile));
-    assign tile_write[tile] = load || rows_write != 2'b00;
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       assign rows_write[half] = tile_store && result.tag.tile_buffer == 1'(tile) && result.tag.half_buffer == 1'(half);
@@ -278,8 +276,6 @@ module crossing_control
             else $error("tile buffer %0d completed by a vertical pass without exactly its other half", tile);
           assert (record_loaded[tile] == 4'hf)
             else $error("tile buffer %0d completed before its four records", tile);
-          assert (!(e0_valid && (load || rows_write != 2'b00)))
-            else $error("tile buffer %0d written in the cycle its held left crossing pass was completed", tile);
         end
         if (tile_go_valid && tile_go_buffer == 1'(tile)) begin
           assert (tile_filled[tile][0] == 2'b11 && tile_filled[tile][1] == 2'b11 && record_loaded[tile] == 4'hf)
@@ -289,99 +285,65 @@ module crossing_control
     end
   end
 
-  // Hold a region's left pass for one cycle when the tracker has given its slot to the E0 register
-  // Only the parts that come from the result register are kept: the region's flags, its tag and the forwarded
-  // half. The stored half and the records stay in their buffers for that cycle, since a write in the cycle of
-  // the completing result lands only after it. The region's right pass waits in the crossing register.
-  logic left_slip;
-  logic left_hold_clk;
-  logic left_hold_valid;
-  logic hold_lower;
-  logic hold_tile;
-  logic hold_forward_lower;
-  tag_t hold_tag;
-  strip_t hold_strip;
-  strip_t forward_left;
+  // Select the stored half of the completing region
+  strip_t slot_left_selected;
+  strip_t slot_right_selected;
+  xrec_t xrec_p_selected;
+  xrec_t xrec_q_selected;
+  logic done_buffer;
 
-  assign forward_left = (lower_pass || forward_lower) ? forward_lower_left : forward_upper_left;
-  assign left_slip = (lower_pass || tile_done) && e0_valid;
+  assign slot_left_selected = slot_left[result.tag.slot][result.tag.half_buffer];
+  assign slot_right_selected = slot_right[result.tag.slot][result.tag.half_buffer];
+  assign xrec_p_selected = slot_xrec_p[result.tag.slot][result.tag.half_buffer];
+  assign xrec_q_selected = slot_xrec_q[result.tag.slot][result.tag.half_buffer];
+  assign done_buffer = result.tag.tile_buffer;
 
-  clock_gate u_gate_left_hold (
-    .clk(clk),
-    .enable(left_slip),
-    .scan_en(scan_en),
-    .gated_clk(left_hold_clk)
-  );
-
-  always_ff @(posedge left_hold_clk) begin
-    hold_lower <= lower_pass;
-    hold_tile <= tile_done;
-    hold_forward_lower <= forward_lower;
-    hold_tag <= crossing_tag(result.tag, 1'b0, 1'b0, result.tag.y);
-    hold_strip <= forward_left;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      left_hold_valid <= 1'b0;
-    end else begin
-      left_hold_valid <= left_slip;
-    end
-  end
-
-  // Build the left pass from the result register, or from the held parts
-  logic src_lower;
-  logic src_tile;
-  logic src_forward_lower;
-  tag_t src_tag;
-  strip_t src_strip;
-  logic [9:0] left_y;
-  logic left_buffer;
-
-  always_comb begin
-    if (left_hold_valid) begin
-      src_lower = hold_lower;
-      src_tile = hold_tile;
-      src_forward_lower = hold_forward_lower;
-      src_tag = hold_tag;
-      src_strip = hold_strip;
-    end else begin
-      src_lower = lower_pass;
-      src_tile = tile_done;
-      src_forward_lower = forward_lower;
-      src_tag = result.tag;
-      src_strip = forward_left;
-    end
-  end
-
-  assign left_y = (src_tile && !src_forward_lower) ? src_tag.y + 10'd1 : src_tag.y;
-  assign left_buffer = src_tag.tile_buffer;
-
+  // Build the left pass straight from the result register
   engine_in_t left_pass;
+  engine_in_t right_pass;
+  logic [9:0] region_y;
+
+  assign region_y = (tile_done && !forward_lower) ? result.tag.y + 10'd1 : result.tag.y;
 
   always_comb begin
     left_pass = '0;
-    left_pass.valid = src_lower || src_tile;
+    left_pass.valid = lower_pass || tile_done;
     left_pass.kind = PASS_XING;
-    left_pass.xing_interior = src_lower;
-    left_pass.tile_block = src_tile && src_tag.xing_block;
-    left_pass.chroma_en = src_tile || left_y[1:0] == 2'd0;
-    left_pass.tag = crossing_tag(src_tag, 1'b0, src_tile, left_y);
-    if (src_lower) begin
-      left_pass.p_strip = slot_left[src_tag.slot][src_tag.half_buffer];
-      left_pass.q_strip = src_strip;
-      left_pass.p_rec = interior_record(slot_xrec_p[src_tag.slot][src_tag.half_buffer], 1'b0, src_tag.pic,
-                                        src_tag.x - 10'd1, left_y);
-      left_pass.q_rec = interior_record(src_tag.xrec_p, 1'b1, src_tag.pic, src_tag.x - 10'd1, left_y);
+    left_pass.xing_interior = lower_pass;
+    left_pass.tile_block = tile_done && result.tag.xing_block;
+    left_pass.chroma_en = tile_done || region_y[1:0] == 2'd0;
+    left_pass.tag = crossing_tag(result.tag, 1'b0, tile_done, region_y);
+    if (lower_pass) begin
+      left_pass.p_strip = slot_left_selected;
+      left_pass.q_strip = forward_lower_left;
+      left_pass.p_rec = interior_record(xrec_p_selected, 1'b0, result.tag.pic, result.tag.x - 10'd1, region_y);
+      left_pass.q_rec = interior_record(result.tag.xrec_p, 1'b1, result.tag.pic, result.tag.x - 10'd1, region_y);
     end else begin
-      left_pass.p_strip = src_forward_lower ? tile_left[left_buffer][0] : src_strip;
-      left_pass.q_strip = src_forward_lower ? src_strip : tile_left[left_buffer][1];
-      left_pass.p_rec = tile_record[left_buffer][0];
-      left_pass.q_rec = tile_record[left_buffer][1];
+      left_pass.p_strip = forward_lower ? tile_left[done_buffer][0] : forward_upper_left;
+      left_pass.q_strip = forward_lower ? forward_lower_left : tile_left[done_buffer][1];
+      left_pass.p_rec = tile_record[done_buffer][0];
+      left_pass.q_rec = tile_record[done_buffer][1];
     end
   end
 
-  // Build the passes of a tile go from the stored halves, in the two cycles after the go
+  // Build the right pass for the crossing register
+  always_comb begin
+    right_pass = left_pass;
+    right_pass.tag = crossing_tag(result.tag, 1'b1, tile_done, region_y);
+    if (lower_pass) begin
+      right_pass.p_strip = slot_right_selected;
+      right_pass.q_strip = forward_lower_right;
+      right_pass.p_rec = interior_record(xrec_q_selected, 1'b0, result.tag.pic, result.tag.x, region_y);
+      right_pass.q_rec = interior_record(result.tag.xrec_q, 1'b1, result.tag.pic, result.tag.x, region_y);
+    end else begin
+      right_pass.p_strip = forward_lower ? tile_right[done_buffer][0] : forward_upper_right;
+      right_pass.q_strip = forward_lower ? forward_lower_right : tile_right[done_buffer][1];
+      right_pass.p_rec = tile_record[done_buffer][2];
+      right_pass.q_rec = tile_record[done_buffer][3];
+    end
+  end
+
+  // Build the passes of a tile go from the stored halves
   engine_in_t go_left_pass;
   engine_in_t go_right_pass;
 
@@ -389,13 +351,13 @@ module crossing_control
     go_left_pass = '0;
     go_left_pass.valid = 1'b1;
     go_left_pass.kind = PASS_XING;
-    go_left_pass.tile_block = go_tag.xing_block;
+    go_left_pass.tile_block = tile_go_tag.xing_block;
     go_left_pass.chroma_en = 1'b1;
-    go_left_pass.tag = crossing_tag(go_tag, 1'b0, 1'b1, go_tag.y);
-    go_left_pass.p_strip = tile_left[go_buffer][0];
-    go_left_pass.q_strip = tile_left[go_buffer][1];
-    go_left_pass.p_rec = tile_record[go_buffer][0];
-    go_left_pass.q_rec = tile_record[go_buffer][1];
+    go_left_pass.tag = crossing_tag(tile_go_tag, 1'b0, 1'b1, tile_go_tag.y);
+    go_left_pass.p_strip = tile_left[tile_go_buffer][0];
+    go_left_pass.q_strip = tile_left[tile_go_buffer][1];
+    go_left_pass.p_rec = tile_record[tile_go_buffer][0];
+    go_left_pass.q_rec = tile_record[tile_go_buffer][1];
   end
 
   always_comb begin
@@ -412,75 +374,24 @@ module crossing_control
   end
 
   // Crossing register: the right pass of a region, or either pass of a tile go
-  // It keeps what the pass takes from the result register (a region's flags, its tag and the forwarded half)
-  // and the pass is built when it issues. The stored halves and records stay in their buffers until then: the
-  // checks below hold writes off them, and a tile go's tag and buffer stay in their registers for both passes.
-  typedef enum logic [1:0] {
-    CROSS_RIGHT = 2'd0,
-    CROSS_GO_LEFT = 2'd1,
-    CROSS_GO_RIGHT = 2'd2
-  } cross_e;
-
   logic load_right;
   logic crossing_enable;
   logic crossing_clk;
-  logic right_clk;
   logic crossing_valid;
-  cross_e cross_kind;
-  logic cross_lower;
-  logic cross_tile;
-  logic cross_forward_lower;
-  tag_t cross_tag;
-  strip_t cross_strip;
-  logic [9:0] right_y;
+  engine_in_t crossing_next;
   engine_in_t crossing;
 
   assign load_right = lower_pass || tile_done;
   assign crossing_enable = load_right || tile_go_valid || go_pending;
 
-  clock_gate u_gate_right (
-    .clk(clk),
-    .enable(load_right),
-    .scan_en(scan_en),
-    .gated_clk(right_clk)
-  );
-
-  always_ff @(posedge right_clk) begin
-    cross_lower <= lower_pass;
-    cross_tile <= tile_done;
-    cross_forward_lower <= forward_lower;
-    cross_tag <= result.tag;
-    cross_strip <= (lower_pass || forward_lower) ? forward_lower_right : forward_upper_right;
-  end
-
-  assign right_y = (cross_tile && !cross_forward_lower) ? cross_tag.y + 10'd1 : cross_tag.y;
-
   always_comb begin
-    case (cross_kind)
-      CROSS_GO_LEFT: crossing = go_left_pass;
-      CROSS_GO_RIGHT: crossing = go_right_pass;
-      default: begin
-        crossing = '0;
-        crossing.valid = 1'b1;
-        crossing.kind = PASS_XING;
-        crossing.xing_interior = cross_lower;
-        crossing.tile_block = cross_tile && cross_tag.xing_block;
-        crossing.chroma_en = cross_tile || right_y[1:0] == 2'd0;
-        crossing.tag = crossing_tag(cross_tag, 1'b1, cross_tile, right_y);
-        if (cross_lower) begin
-          crossing.p_strip = slot_right[cross_tag.slot][cross_tag.half_buffer];
-          crossing.q_strip = cross_strip;
-          crossing.p_rec = interior_record(slot_xrec_q[cross_tag.slot][cross_tag.half_buffer], 1'b0, cross_tag.pic,
-                                           cross_tag.x, right_y);
-          crossing.q_rec = interior_record(cross_tag.xrec_q, 1'b1, cross_tag.pic, cross_tag.x, right_y);
-        end else begin
-          crossing.p_strip = cross_forward_lower ? tile_right[cross_tag.tile_buffer][0] : cross_strip;
-          crossing.q_strip = cross_forward_lower ? cross_strip : tile_right[cross_tag.tile_buffer][1];
-          crossing.p_rec = tile_record[cross_tag.tile_buffer][2];
-          crossing.q_rec = tile_record[cross_tag.tile_buffer][3];
-        end
-      end
-    endcase
+    if (load_right) begin
+      crossing_next = right_pass;
+    end else if (tile_go_valid) begin
+      crossing_next = go_left_pass;
+    end else begin
+      crossing_next = go_right_pass;
+    end
   end
 
   clock_gate u_gate_crossing (
@@ -491,14 +402,13 @@ module crossing_control
   );
 
   always_ff @(posedge crossing_clk) begin
-    cross_kind <= load_right ? CROSS_RIGHT : (tile_go_valid ? CROSS_GO_LEFT : CROSS_GO_RIGHT);
+    crossing <= crossing_next;
   end
 
-  // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register, or while
-  // the region's left pass waits
+  // Hold a region's right pass for one cycle when the tracker has given its slot to the E0 register
   logic crossing_wait;
 
-  assign crossing_wait = crossing_valid & (e0_valid | left_hold_valid);
+  assign crossing_wait = crossing_valid & e0_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -508,11 +418,10 @@ module crossing_control
     end
   end
 
-  // Drive the crossing input: the left pass of a completing region first, then a held left pass
+  // Drive the crossing input, the left pass of a completing region first
   always_comb begin
     if (left_pass.valid) begin
       xing_in = left_pass;
-      xing_in.valid = ~e0_valid;
     end else begin
       xing_in = crossing;
       xing_in.valid = crossing_valid & ~e0_valid;
@@ -533,23 +442,9 @@ module crossing_control
   // Check that crossing passes never meet
   always_ff @(posedge clk) begin
     if (!rst) begin
-      // A pass built when it issues finds its buffers as they were when it was made
-      assert (!(crossing_wait && cross_kind == CROSS_RIGHT && cross_lower && upper_write
-                && result.tag.slot == cross_tag.slot && result.tag.half_buffer == cross_tag.half_buffer))
-        else $error("slot half of a waiting right crossing pass written");
-      for (int tile = 0; tile < 2; tile++) begin
-        if (tile_write[tile]) begin
-          assert (!(tile_go_valid && tile_go_buffer == 1'(tile)))
-            else $error("tile buffer %0d written in the cycle of its tile go", tile);
-          assert (!(go_pending && go_buffer == 1'(tile)))
-            else $error("tile buffer %0d written before the right pass of its tile go", tile);
-          assert (!(crossing_wait && cross_kind == CROSS_RIGHT && cross_tile && cross_tag.tile_buffer == 1'(tile)))
-            else $error("tile buffer %0d of a waiting right crossing pass written", tile);
-        end
-      end
       assert ($countones({load_right, tile_go_valid, go_pending}) <= 1)
         else $error("two crossing passes compete for the crossing register");
-      assert (!((lower_pass || tile_done) && crossing_valid))
+      assert (!(left_pass.valid && crossing_valid))
         else $error("a completing region meets a pending crossing pass");
       assert (!(crossing_wait && crossing_enable))
         else $error("a waiting crossing pass would be overwritten");
@@ -557,8 +452,6 @@ module crossing_control
         else $error("a crossing pass other than a region's right pass waits");
       assert (!(crossing_wait && waited))
         else $error("a crossing pass waits a second cycle");
-      assert (!(left_hold_valid && (e0_valid || lower_pass || tile_done)))
-        else $error("a held left crossing pass meets another pass");
       assert (!((upper_write || tile_store) && (result.tag.done0.valid || result.tag.done1.valid)))
         else $error("done tags on a stored vertical result would be lost");
     end
