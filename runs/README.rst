@@ -78,6 +78,9 @@ Stray order and grant     b1feafa      sign-off         +5.1 ps     0          +
 order, late change        (clean       (late build      (sign-off)             (sign-off)                      deck pass
                           clone)       OPEN, pending
                                        items only)
+Left crossing passes      da10f56      ECO (setup       -49.3 ps    --         +7.2 ps     29,877 tracks on    0 router    --
+(staged, reverted)        (clean       missed; sign-    (flow,                 (flow)      23,032 edges
+                          clone)       off stopped)     after ECO)                         before repair
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -99,3 +102,4 @@ Records
 * `Event order, the new layout and the throughput trials <14-event-order.rst>`_
 * `The engine's grant order, the write registers and the credit flags <15-grant-order.rst>`_
 * `Stray event order, the events' bound, and the layout of b1feafa <16-stray-order.rst>`_
+* `Movable left crossing passes: the model, the RTL and a layout that misses setup <17-left-crossing.rst>`_

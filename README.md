@@ -60,8 +60,10 @@ checks passed, open only the same pending items, no cell moved. The own checks, 
 the engine's unit test on the late change passed on both builds, and both hand-offs read back PASS; the
 command ended with exit status 0 at 15:25 UTC.
 Later commits change the bench and documents only: 8ee4934 adds the horizontal-only windows to the latency
-run, and `signoff run --only lock,design,bench` on it passed every run but the pending one. This is not a
-release.
+run, and `signoff run --only lock,design,bench` on it passed every run but the pending one. Commits c26b0d4
+to da10f56 changed the tracker and the crossing control for the four-column window; their layout missed
+setup by 49.3 ps, and f70de2e reverts them, so the RTL at the head is that of b1feafa
+(runs/17-left-crossing.rst). This is not a release.
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
 clean checkout of that commit gave SIGNOFF PASS for both of its builds, and its frozen build also passed
@@ -83,8 +85,12 @@ Open:
   picture passes with 492). Its middle ports also carry the outer spans' second sides, a port takes its
   next side two cycles after the last at best, and a region's crossing passes hold fixed slots after its
   lower pass, so those ports wait behind runs of the slots and lose about 9% of their beats
-  (runs/15-grant-order.rst). A one-cycle port turnaround and crossing passes without fixed slots were not
-  tried. The trials of `staged/throughput_favour.patch` (22 credits and a favoured port, which applies to
+  (runs/15-grant-order.rst). A model of the window's schedule (`scripts/vertical_schedule.py --table`)
+  finds no full schedule while a region's left crossing pass keeps its slot, also with a one-cycle port
+  turnaround. `staged/left_crossing.patch` (applies to 409cff6) lets the left pass give its slot once: the
+  window rises to 499 and window a falls to 499 (three cycles lost at each window's start), but its layout
+  missed setup by 49.3 ps after the ECO stage, with 29,877 tracks of routing overflow, so it is not taken
+  (runs/17-left-crossing.rst). The trials of `staged/throughput_favour.patch` (22 credits and a favoured port, which applies to
   e6be16b) are not taken, since the credits' 1,950 flops do not fit the frozen outline.
 - Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
   alone (b1feafa), coverage is 99.10% of lines and 99.01% of branches, and the mutants are caught 30 of 30
