@@ -162,7 +162,18 @@ left-slot rule should come off the grant path (for example, the count of sides t
 at the end of the grant rather than in each port's eligibility), and the routing overflow should be looked
 at in the congestion map.
 
-Open with the patch:
+Two trials after the revert, in scratch folders (not in the tree), show how close the netlist stands to the
+outline's limit:
+
+* The count of sides that want the engine applied at the end of the grant instead of in each port's
+  eligibility (the same behaviour: the bench's figures did not change) gave synthesis 98,529 cells,
+  35,784 um2 and a worst slack of -307.7 ps (TNS -155 ns, against -340.1 ps and -437 ns at da10f56), and a
+  core 2.1% over the outline, which the floorplan refused.
+* A held left pass kept whole with the crossing register of sources gave 96,954 cells and 35,785 um2, as
+  much as the refused trial above (its floorplan was not run).
+
+So the change needs its area found elsewhere, or a form with less storage, before another layout. Open with
+the patch:
 
 * Windows a and c give 499 at seed 1: three engine cycles lost at each window's start. The steady patterns
   have no idle cycle.
