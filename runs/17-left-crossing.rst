@@ -107,7 +107,10 @@ workload steady window 500 (501), latency 15, horizontal windows 500 and 500, ve
 499, 502 and 499 (500, 502, 461). The eleven other runs pass, as do random seeds 2 to 30 and the unit
 benches. Left passes held in the twelve runs: 373 in ``whole_picture+vertical_windows``, 188 in
 ``two_pictures+third_picture``, 126 in ``ready_drops``, 1 to 53 in the others; one of them, in
-``slices_tiles+wide_picture+tile_record_order``, is a tile crossing's, so that path is run once.
+``slices_tiles+wide_picture+tile_record_order``, is a tile crossing's, so that path is run once. A run of the
+sign-off command's lock, design, bench, coverage and mutants checks on a copy of da10f56 without the failing
+run passed them all: lines 99.12% and branches 99.03% covered (99.10% and 99.01% at b1feafa), mutants 30 of
+30 and 18 of 20 in control logic caught, the same two survivors.
 
 Layout
 ------
