@@ -20,28 +20,33 @@ import sys
 PERIOD = 12
 
 
+def first_schedule(sides, late, left_moves, right_moves):
+    # The first side delays and crossing moves that fill every slot of the period, or None
+    lower = [is_lower for _, is_lower in sides]
+    moves = [range(left_moves + 1), range(right_moves + 1)] * sum(lower)
+    for delays in itertools.product(range(late + 1), repeat=len(sides)):
+        issued = [(arrival + delay) % PERIOD for (arrival, _), delay in zip(sides, delays)]
+        if len(set(issued)) < len(issued):
+            continue
+        lowers = [slot for slot, is_lower in zip(issued, lower) if is_lower]
+        for shift in itertools.product(*moves):
+            crossing = []
+            for i, slot in enumerate(lowers):
+                crossing += [(slot + 4 + shift[2 * i]) % PERIOD, (slot + 5 + shift[2 * i + 1]) % PERIOD]
+            if len(set(issued + crossing)) == PERIOD:
+                return delays, shift
+    return None
+
+
 def schedules(late, left_moves, right_moves):
     found = []
     for a in range(PERIOD):
         for b in range(PERIOD):
             sides = [((a + 3 * k) % PERIOD, k < 2) for k in range(4)]
             sides += [((b + 6 * j) % PERIOD, j == 0) for j in range(2)]
-            for delays in itertools.product(range(late + 1), repeat=len(sides)):
-                issued = [(arrival + delay) % PERIOD for (arrival, _), delay in zip(sides, delays)]
-                if len(set(issued)) < len(issued):
-                    continue
-                lowers = [slot for slot, (_, lower) in zip(issued, sides) if lower]
-                moves = [range(left_moves + 1), range(right_moves + 1)] * len(lowers)
-                for shift in itertools.product(*moves):
-                    crossing = []
-                    for i, slot in enumerate(lowers):
-                        crossing += [(slot + 4 + shift[2 * i]) % PERIOD, (slot + 5 + shift[2 * i + 1]) % PERIOD]
-                    if len(set(issued + crossing)) == PERIOD:
-                        found.append((a, b, delays, shift))
-                        break
-                else:
-                    continue
-                break
+            schedule = first_schedule(sides, late, left_moves, right_moves)
+            if schedule is not None:
+                found.append((a, b) + schedule)
     return found
 
 
