@@ -61,7 +61,7 @@
       "+test=corner_order",
       "+test=qp_offsets+bypass+span_order",
       "+test=reset+returning_owner+skipped_picture",
-      "+test=slices_tiles+wide_picture+tile_record_order",
+      "+test=slices_tiles+wide_picture+tile_record_order+split_band",
       "+test=last_beat_hold+format_errors+event_order+stray_pictures+stray_before_flood",
       "+test=random +seed=1"
     ],

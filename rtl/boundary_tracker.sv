@@ -662,15 +662,16 @@ module boundary_tracker
 
   // Let a first side well ahead of its partner give way to another port's first side for the same group
   // A side far ahead gains nothing from its write, while a close pair's ports may carry other spans' second sides
-  // and set the rate. The check is made from the plans and the complete sides alone, to keep it off the grant
-  // path.
+  // and set the rate. Way is given only to a side that can go on now: one whose column is free, or whose
+  // vertical slot is held or can be given, so that it is written, paired or taken from the write register.
+  // Way given to a side that waits for another port would stop both for good.
   logic [3:0] first_ready;
   logic [3:0] give_way;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       first_ready[q] = side_valid[q] & plan[q].valid & (plan[q].action == ACTION_SIDE) & ~plan[q].second
-                       & ~plan[q].ahead;
+                       & ~plan[q].ahead & plan[q].first_ok & ~(needs_slot[q] & ~allocate_ok[plan[q].entry]);
     end
     for (int q = 0; q < 4; q++) begin
       give_way[q] = 1'b0;

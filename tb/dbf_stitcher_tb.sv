@@ -2041,6 +2041,71 @@ module dbf_stitcher_tb;
              pictures[p].units[u].done_cycle);
   endtask
 
+  // Order one core's sides span after span, its spans shared with core `first` ahead of the rest; or, with first
+  // below 0, always from the span least far along in proportion to its length, the upper of two equal first
+  function automatic void plan_spans(picture_model m, int core, int first);
+    int span_list [$];
+    bit side_list [$];
+    int next [$];
+    int chosen;
+    int remaining = 0;
+
+    planned_segments.delete();
+    planned_sides.delete();
+    for (int pass = 0; pass < 2; pass++)
+      for (int pos = 0; pos < 4096; pos += 8)
+        foreach (m.spans[s])
+          if (m.spans[s].pos == pos && (m.spans[s].p_owner == core || m.spans[s].q_owner == core)
+              && ((first < 0 && pass == 0)
+                  || (first >= 0 && ((m.spans[s].p_owner == first || m.spans[s].q_owner == first) == (pass == 0)))))
+          begin
+            span_list.push_back(s);
+            side_list.push_back(m.spans[s].q_owner == core);
+            next.push_back(0);
+            remaining += m.spans[s].segment_count;
+          end
+    while (remaining > 0) begin
+      chosen = -1;
+      foreach (span_list[i])
+        if (next[i] < m.spans[span_list[i]].segment_count) begin
+          if (chosen < 0)
+            chosen = i;
+          else if (first < 0 && next[i] * m.spans[span_list[chosen]].segment_count
+                                < next[chosen] * m.spans[span_list[i]].segment_count)
+            chosen = i;
+        end
+      planned_segments.push_back(m.spans[span_list[chosen]].first_segment + next[chosen]);
+      planned_sides.push_back(side_list[chosen]);
+      next[chosen]++;
+      remaining--;
+    end
+  endfunction
+
+  // Three bands, the middle one split at column 80: core 2 sends its span with core 3 before its span with core 0,
+  // core 1 its span with core 0 before its span with core 3, and cores 0 and 3 keep their three spans in step.
+  // Sides of cores 0 and 3 run far ahead of their partners at the write registers, while core 1's first side
+  // waits for row 80 to be read at its column. Every side is sent back to back and the picture must be done.
+  task automatic test_split_band();
+    picture_config_t c = empty_config(next_picture_number(), 272, 216);
+    int p;
+    int first [4] = '{-1, 0, 3, -1};
+
+    set_region(c, 0, 2, 0, 0, 272, 80);
+    set_region(c, 1, 0, 0, 80, 80, 144);
+    set_region(c, 2, 3, 80, 80, 272, 144);
+    set_region(c, 3, 1, 0, 144, 272, 216);
+    p = add_picture(c, default_profile(seed + 69), PICTURE_ACTIVE);
+    $display("split band: 272x216 in three bands, the middle one split at column 80, %0d segments",
+             pictures[p].segments.size());
+    for (int core = 0; core < 4; core++) begin
+      queue_config(core, p, 0);
+      plan_spans(pictures[p], core, first[core]);
+      foreach (planned_segments[i])
+        queue_side(core, p, planned_segments[i], planned_sides[i], 0);
+    end
+    wait_finished(20000);
+  endtask
+
   // Send the sides of some segments uncontended, with the second sides timed as asked
   task automatic send_group(int p, int group [$], int timing);
     int start = cycle + 4;
@@ -2992,6 +3057,7 @@ module dbf_stitcher_tb;
       "skipped_picture": test_skipped_picture();
       "tile_record_order": test_tile_record_order();
       "wide_picture": test_wide_picture();
+      "split_band": test_split_band();
       "latency": test_latency();
       "ready_drops": test_ready_drops();
       "two_pictures": test_two_pictures();
