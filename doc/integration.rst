@@ -163,7 +163,9 @@ once its queue is full, and finally lowers its ingress ports' ``ready``. No beat
 
 To keep the block's throughput, accept one beat every cycle. At the target rate a window of vertical
 boundary work sends one beat each cycle, and so does a window of horizontal work, because a chroma beat
-there holds one segment or two, so the write buffer may receive a beat in every cycle of either. The
+there holds one segment or two, so the write buffer may receive a beat in every cycle of either. Where the
+middle cores of four columns each carry two vertical spans, the block does not reach the target: the bench's
+four-column window gives 461 segments and 923 beats each 1,000 cycles (release notes, open items). The
 sustained 2x2 4K workload sends 1.96 beats a segment, which is 978 beats each 1,000 cycles at the target,
 as the plan derives.
 

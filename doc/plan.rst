@@ -314,10 +314,13 @@ the outer spans' second sides. A port's next side can be taken two cycles after 
 earliest, and a region's crossing passes are reserved in fixed slots after its lower pass (only the right
 one may yield a slot for one cycle), so the middle ports wait behind runs of those slots and lose about 9%
 of their beats. The engine serves sides that waited in the previous cycle first, and a first side eight or
-more segments ahead of its partner gives way at its write register to one that is not. A model of the
-four-column window's 12-cycle period (``scripts/vertical_schedule.py``) finds no schedule that fills the
-engine while the left crossing pass keeps its slot, also with a one-cycle port turnaround; one exists when
-the left pass may move one slot as well.
+more segments ahead of its partner gives way at its write register to a side that is not so far ahead and
+can go on at once: a horizontal side whose column has been read, or a vertical side that holds a slot or
+can be given one. A side that waits for another port is never given way to, since the ports could then
+wait on each other for good (bench run ``split_band``). A model of the four-column window's 12-cycle period
+(``scripts/vertical_schedule.py``) finds no schedule that fills the engine while the left crossing pass
+keeps its slot, also with a one-cycle port turnaround; one exists when the left pass may move one slot as
+well.
 
 Write-back load
 ~~~~~~~~~~~~~~~

@@ -24,7 +24,11 @@ order, the events' bound, and the layout of b1feafa*):
 * the engine serves sides that waited first, a first side well ahead of its partner gives way at its write
   register, and returned write-back credits count in the cycle they arrive, so the whole 3840x2160 picture
   gives 492 segments each 1,000 cycles (488 at release 1.0) and the two 2x2 vertical-only windows 500 and
-  502.
+  502;
+* a first side gives way at its write register only to a side that can go on at once (a horizontal side
+  whose column has been read, a vertical side that holds or can be given a slot). Before, ports could give
+  way to a side that waited for one of them, and the block then took no beat until a reset: a 272x216
+  picture of three bands, the middle one split, stopped so with its cores' sides sent back to back.
 
 One throughput figure is not met: the four-column vertical-only window gives 461 segments each 1,000 cycles
 against 500. The workload's steady window gives 501, and both horizontal-only windows 500.
