@@ -113,12 +113,12 @@ Clocking at the boundary
 The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan
 shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
 inside, in which the macros are clocked ahead of the registers. At the slow corner, in the layout of
-commit b1feafa, the registers' clock arrives 323.3 to 372.5 ps after the ``clk`` pin (mean 345.3 ps, 49.2
-ps of spread) and the macros' 213.3 to 226.7 ps after it, so the macros lead by about 126 ps. At the fast
-corner the registers' clock arrives 181.5 to 225.8 ps after the pin (mean 200.1 ps, 44.2 ps of spread) and
-the macros' 128.2 to 136.7 ps, a lead of about 67 ps. These are the project's clock check (``make
-check-clock``, derates off) on that layout (record *Stray event order, the events' bound, and the layout of
-b1feafa*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
+commit aba54d9, the registers' clock arrives 319.8 to 396.6 ps after the ``clk`` pin (mean 343.6 ps, 76.7
+ps of spread, over the check's limit of 60 ps) and the macros' 216.5 to 231.9 ps after it, so the macros
+lead by about 121 ps. At the fast corner the registers' clock arrives 183.1 to 238.1 ps after the pin (mean
+201.2 ps, 55.0 ps of spread) and the macros' 133.0 to 142.5 ps, a lead of about 64 ps. These are the
+project's clock check (``make check-clock``, derates off) on that layout (record *Give-way only to a side
+that can go on, and the layout of aba54d9*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
 each corner.
 Balance your tree to that delay, so that the neighbouring cores' and write buffer's registers see the edge
 that the budgets assume.
@@ -222,9 +222,9 @@ The block's grid rises to M8 and M9, which carry the chip's power in straps 1.6 
 each supply, and the analysis feeds it from the chip's bumps at 84 VDD and 72 VSS points on those straps.
 Signals use M2 to M7, so no chip signal can be routed over the block. The static IR limit of 2% per rail is
 the block's own share, and the drop from the package down to the bumps must be budgeted at chip level.
-The layout of commit b1feafa drops 1.30% on VDD and 1.52% on VSS for 128.8 mW in its sign-off run. These
-figures rest on the macros' stated power and are estimates, as are the timing arcs of the hand-off views that pass through the macros,
-whose views are typical only.
+The layout of commit aba54d9 drops 1.27% on VDD and 1.50% on VSS for 129.1 mW in its sign-off run. These
+figures rest on the macros' stated power and are estimates, as are the timing arcs of the hand-off views
+that pass through the macros, whose views are typical only.
 
 Keep-outs and halos
 -------------------

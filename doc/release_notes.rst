@@ -4,10 +4,11 @@ Stitcher release notes
 After release 1.0
 -----------------
 
-Status: **not released.** The RTL of commit b1feafa mends these defects of release 1.0 and of the commits
+Status: **not released.** The RTL of commit aba54d9 mends these defects of release 1.0 and of the commits
 after it (records *Five port defects mended, and the new layout*, *Event order, the new layout and the
-throughput trials*, *The engine's grant order, the write registers and the credit flags* and *Stray event
-order, the events' bound, and the layout of b1feafa*):
+throughput trials*, *The engine's grant order, the write registers and the credit flags*, *Stray event
+order, the events' bound, and the layout of b1feafa* and *Give-way only to a side that can go on, and the
+layout of aba54d9*):
 
 * a configuration beyond the next picture is held until the current picture is done, even when the next
   picture, of one region, is already done;
@@ -34,14 +35,16 @@ One throughput figure is not met: the four-column vertical-only window gives 461
 against 500. The workload's steady window gives 501, and both horizontal-only windows 500.
 
 Its frozen build, on the same outline, pins and pin order, made by one ``make signoff`` on a clean clone
-of b1feafa, had a whole sign-off run with verdict SIGNOFF OPEN: 24 checks passed, and open are only
-bench, coverage, mutants and gatesim, because the ``whole_picture+vertical_windows`` run fails. Setup
-slack +4.7 ps, hold +7.1 ps, IR drop 1.30% on VDD and 1.52% on VSS, 128.8 mW (estimates on the macros'
-typical views and stated power). The late change on it adds 116 cells and removes 57, passes both
+of aba54d9, had a whole sign-off run with verdict SIGNOFF OPEN: 23 checks passed, and open are only
+bench, coverage, mutants and gatesim, because the ``whole_picture+vertical_windows`` run fails; the lock
+check was not applicable in that clone, and passed in a run of its own beside the specification. Setup
+slack +4.7 ps, hold +6.1 ps, IR drop 1.27% on VDD and 1.50% on VSS, 129.1 mW (estimates on the macros'
+typical views and stated power). The late change on it adds 92 cells and removes 45, passes both
 equivalence proofs, moves no cell, keeps pins, pin order and outline, and had a whole sign-off run with
-verdict SIGNOFF OPEN: 25 checks passed, and open are only the same pending items (setup +5.1 ps, hold +7.1
-ps). Both builds come from one ``make signoff`` on a clean checkout, which ended with exit status 0 (record
-*Stray event order, the events' bound, and the layout of b1feafa*).
+verdict SIGNOFF OPEN: 24 checks passed, and open are only the same pending items (setup +4.6 ps, hold +6.1
+ps). Both builds come from one ``make signoff`` on a clean checkout, which ended with exit status 2: the
+own clock check measures 76.7 ps of register clock skew at the slow corner on both builds, against its
+limit of 60 ps (record *Give-way only to a side that can go on, and the layout of aba54d9*).
 
 Release 1.0
 -----------

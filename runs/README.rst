@@ -81,6 +81,14 @@ order, late change        (clean       (late build      (sign-off)             (
 Left crossing passes      da10f56      ECO (setup       -49.3 ps    --         +7.2 ps     29,877 tracks on    0 router    --
 (staged, reverted)        (clean       missed; sign-    (flow,                 (flow)      23,032 edges
                           clone)       off stopped)     after ECO)                         before repair
+Give-way mend, frozen     aba54d9      sign-off         +4.7 ps     0          +6.1 ps     24,876 tracks on    0 router,   40,378 um2
+                          (clean       (frozen build    (sign-off)             (sign-off)  19,688 edges        deck pass
+                          clone)       OPEN, pending                                       before repair
+                                       items only)
+Give-way mend, late       aba54d9      sign-off         +4.6 ps     0          +6.1 ps     --                  0 router,   --
+change                    (clean       (late build      (sign-off)             (sign-off)                      deck pass
+                          clone)       OPEN, pending
+                                       items only)
 ========================  ===========  ===============  ==========  =========  ==========  ==================  ==========  ===========
 
 Records
@@ -103,3 +111,4 @@ Records
 * `The engine's grant order, the write registers and the credit flags <15-grant-order.rst>`_
 * `Stray event order, the events' bound, and the layout of b1feafa <16-stray-order.rst>`_
 * `Movable left crossing passes: the model, the RTL and a layout that misses setup <17-left-crossing.rst>`_
+* `Give-way only to a side that can go on, and the layout of aba54d9 <18-give-way.rst>`_

@@ -9,13 +9,13 @@ block on one clock at 1.0 GHz, with 17 SRAM macros.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placement of commit b1feafa: the north wall of twelve horizontal-lane macros, the
+The picture shows the placement of commit aba54d9: the north wall of twelve horizontal-lane macros, the
 vertical group in the south-west, in line with the wall's west edge, the write-back register's band along
 the south edge east of centre, ingress pins west and east, write-back pins south and event pins north.
 
 ## Targets and results
 
-Measured on the frozen layout of commit b1feafa, in its whole sign-off run (runs/16-stray-order.rst,
+Measured on the frozen layout of commit aba54d9, in its whole sign-off run (runs/18-give-way.rst,
 verdict SIGNOFF OPEN with only the pending items open), unless the row says otherwise. Paths that touch
 the SRAM macros rest on their typical-only timing views, and the macros' power is the limits' figure, so
 those slacks, the IR drop and the power are estimates.
@@ -23,46 +23,50 @@ those slacks, the IR drop and the power are estimates.
 | target | limit | measured |
 | --- | --- | --- |
 | Clock, slow corner (SS, 0.63 V, 100 C), `func` | 1.0 GHz, setup slack >= 0 | +4.7 ps |
-| Hold, every mode and corner | >= 0 | +7.1 ps |
+| Hold, every mode and corner | >= 0 | +6.1 ps |
 | Scan shift, `shift` | 100 MHz | timed in the same run, passes; a shift through all eight chains passes (`make own-checks`) |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files; the sdc check passes |
 | Throughput (`LINES` = 4) | 500 segments per 1,000 cycles | 501 in the workload's steady window and 492 over the whole 3840x2160 picture (488 at release 1.0); 500 and 502 in the 2x2 vertical-only windows and 500 in both horizontal-only windows; **not met** in the four-column vertical-only window (461) |
 | Uncontended latency | 15 cycles | 15 |
 | Port budgets | ingress 400 ps, write-back 550/500 ps, events 500 ps | slack, sdc and constrained checks pass |
-| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.55% after scan |
+| Outline | 1.6:1, 56%, die at most 67,815 um2 | die 328.752 x 206.280 um (67,815 um2), core 1.6000:1, 56.62% after scan |
 | Routing layers | signals M1 to M7 | signals on M2 to M7, grid on M1, M2, M5 to M9 |
-| SLVT share | at most 32% | 14.12% of 120,068 cells |
-| Static IR drop | 2% per rail | VDD 1.30%, VSS 1.52% |
-| Power | | 128.8 mW (estimate) |
-| Size | about 48,000 cells (ceiling 96,000) | 95,292 after synthesis, 120,068 after layout (see doc/plan.rst, Choice of `LINES`) |
-| Hold buffers | | 4,309, all from the route stage |
+| SLVT share | at most 32% | 14.09% of 121,136 cells |
+| Static IR drop | 2% per rail | VDD 1.27%, VSS 1.50% |
+| Power | | 129.1 mW (estimate) |
+| Size | about 48,000 cells (ceiling 96,000) | 95,483 after synthesis, 121,136 after layout (see doc/plan.rst, Choice of `LINES`) |
+| Hold buffers | | 4,102 from the route stage and 114 from the ECO stage |
 | DRC, LVS | clean | pass (ASAP7 has no LVS deck; the GDS's metal is traced to the cell pins) |
-| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (clean clone of b1feafa): SIGNOFF OPEN, 25 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 116 added, 57 removed; setup +5.1 ps, hold +7.1 ps |
+| Late change as an ECO | same limits, outline and pins kept, at most 3% of cells moved | whole run on the new layout (clean clone of aba54d9): SIGNOFF OPEN, 24 passed, open only the pending items; pins, pin order and outline unchanged, 0 cells moved, 92 added, 45 removed; setup +4.6 ps, hold +6.1 ps |
 
 ## Status
 
-**The RTL of commit b1feafa mends the defects at the ports found after release 1.0 but one, and both builds
+**The RTL of commit aba54d9 mends the defects at the ports found after release 1.0 but one, and both builds
 of its new layout are signed off except for the pending items.** The configuration table holds a third picture
 until the current one is done, takes a returning owner's copy after any number of pictures, filters
 pictures 4,096 samples wide, and drops a waiting picture when an owner offers a copy later than the latest
 picture taken; events leave through one queue, at most 129 cycles out of the order made, and none is lost,
 each port's own events in the order made; each stray event names its own side's picture; a port assembles
-its next side while a complete one waits; and the engine serves sides that waited first, so that the whole
-4K picture is back above its release 1.0 figure (runs/12-port-mends.rst, runs/14-event-order.rst,
-runs/15-grant-order.rst, runs/16-stray-order.rst). The four-column vertical-only window (461 against 500)
-is not met, so the `whole_picture+vertical_windows` run fails (first open item below).
+its next side while a complete one waits; the engine serves sides that waited first, so that the whole
+4K picture is back above its release 1.0 figure; and a first side well ahead of its partner gives way at its
+write register only to a side that can go on at once, so the bench's split-band picture, on which every port
+stopped for good at b1feafa, is filtered (runs/12-port-mends.rst, runs/14-event-order.rst,
+runs/15-grant-order.rst, runs/16-stray-order.rst, runs/18-give-way.rst). The four-column vertical-only
+window (461 against 500) is not met, so the `whole_picture+vertical_windows` run fails (first open item
+below).
 
-One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of b1feafa with an empty build
-folder built both builds and ran the frozen build's whole sign-off from 11:42 to 13:33 UTC on 2026-12-25:
-SIGNOFF OPEN, 24 checks passed, open only bench, coverage, mutants and gatesim, the pending items.
-The late build's whole run followed in the same command, from 13:33 to 15:18 UTC: SIGNOFF OPEN, 25
-checks passed, open only the same pending items, no cell moved. The own checks, the pin-order checks and
-the engine's unit test on the late change passed on both builds, and both hand-offs read back PASS; the
-command ended with exit status 0 at 15:25 UTC.
-Later commits change the bench and documents only: 8ee4934 adds the horizontal-only windows to the latency
-run, and `signoff run --only lock,design,bench` on it passed every run but the pending one. Commits c26b0d4
-to da10f56 changed the tracker and the crossing control for the four-column window; their layout missed
-setup by 49.3 ps, and f70de2e reverts them, so the RTL at the head is that of b1feafa
+One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of aba54d9 with an empty build
+folder, started at 00:29 UTC on 2026-12-26, built both builds and ran the frozen build's whole sign-off from
+00:56 to 02:55 UTC: SIGNOFF OPEN, 23 checks passed, open only bench, coverage, mutants and gatesim, the
+pending items. The late build's whole run followed in the same command, from 02:55 to 05:02 UTC: SIGNOFF OPEN, 24
+checks passed, open only the same pending items, no cell moved. The pin-order checks and the engine's unit
+test on the late change passed, and both hand-offs read back PASS, but the own checks failed on both builds
+in one item, the register clock skew (76.7 ps at the slow corner against the check's 60 ps; second open item
+below), so the command ended with exit status 2 at 05:08 UTC.
+The clone stood outside the project folder, so both runs marked the lock check not applicable; `signoff run
+--only lock` of both configurations, from a clone of aba54d9 beside the specification, passed.
+Later commits change documents and records only. Commits c26b0d4 to da10f56 changed the tracker and the
+crossing control for the four-column window; their layout missed setup by 49.3 ps, and f70de2e reverts them
 (runs/17-left-crossing.rst). This is not a release.
 
 Release 1.0 (commit 0c06a18, runs/11-release-1.0.rst) remains the last release. One `make signoff` on a
@@ -87,32 +91,40 @@ Open:
   lower pass, so those ports wait behind runs of the slots and lose about 9% of their beats
   (runs/15-grant-order.rst). A model of the window's schedule (`scripts/vertical_schedule.py --table`)
   finds no full schedule while a region's left crossing pass keeps its slot, also with a one-cycle port
-  turnaround. `staged/left_crossing.patch` (applies to 409cff6) lets the left pass give its slot once: the
-  window rises to 499 and window a falls to 499 (three cycles lost at each window's start), but its layout
-  missed setup by 49.3 ps after the ECO stage, with 29,877 tracks of routing overflow, so it is not taken
-  (runs/17-left-crossing.rst). The trials of `staged/throughput_favour.patch` (22 credits and a favoured port, which applies to
-  e6be16b) are not taken, since the credits' 1,950 flops do not fit the frozen outline.
+  turnaround. `staged/left_crossing.patch` (applies to 409cff6, and to aba54d9 with line offsets) lets the
+  left pass give its slot once: the window rises to 499 and window a falls to 499 (three cycles lost at each
+  window's start), but its layout missed setup by 49.3 ps after the ECO stage, with 29,877 tracks of routing
+  overflow, so it is not taken (runs/17-left-crossing.rst). On aba54d9 it gives the same figures, and it and
+  a form that makes the left slot's pick at the end of the grant each add more than 200 ps to the synthesis
+  estimate of the worst path; neither was laid out (runs/18-give-way.rst). The trials of
+  `staged/throughput_favour.patch` (22 credits and a favoured port, which applies to e6be16b) are not taken,
+  since the credits' 1,950 flops do not fit the frozen outline.
 - Coverage, mutants and gatesim stay open while that run fails (signoff/pending). On the other eleven runs
-  alone (b1feafa), coverage is 99.10% of lines and 99.01% of branches, and the mutants are caught 30 of 30
-  and 18 of 20.
-- Setup slack is +4.7 ps at the slow corner (+35.6 ps on the layout of ed23d5f). The worst paths run from
-  the read data of the horizontal strip and record macros to the engine's pass register, whose select
-  gates were placed behind 89 to 107 fF of unbuffered wire from the macro pins; the ECO stage buffered them
-  from -99.1 ps on the extracted wires (runs/16-stray-order.rst).
-- Hold buffers: 4,309 against an aim of 2,000, all from the route stage (3,611 on the layout of ed23d5f,
-  3,953 on a trial layout of the stray mend alone). In release 1.0, about
-  3,000 of its 3,755 were on functional paths between gated clock branches and input ports. A register
-  tree built to a 15 ps skew goal gave more hold buffers (4,238 against 3,608 at the route stage,
-  runs/11-release-1.0.rst), so the default tree was kept, with at most 100 um between clock cells.
-- Global routing overflow: 9,368 tracks on 6,623 gcell edges before repair (20,417 on the layout of
-  ed23d5f, 8,360 in release 1.0), all but 13 horizontal, most in the gap over the
-  vertical group's channel under the wall. It was not removed; detailed routing leaves no violation, after
-  one round of rerouting where needed.
-- The vertical group's strip write register (`u_strip_store.g_held[4]`) spreads over x 17 to 242 um
-  instead of standing beside the group; holding it in the gap made congestion worse in the old floorplan,
-  and it was not tried in the new one.
-- The design holds 95,292 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
-  estimate of 48,000, with 25,265 registers, most of them in the region half-buffers and the write-back
+  alone (RTL of aba54d9, with `split_band`), coverage is 99.10% of lines and 99.01% of branches, and the
+  mutants are caught 30 of 30 and 18 of 20.
+- Register clock skew (own check, `make check-clock`): 76.7 ps at the slow corner against its limit of 60 ps
+  on both builds (49.2 ps at b1feafa); 55.0 ps at the fast corner. The late tail is the crossing control's
+  slot and tile buffers (55 registers above 380 ps, the latest 396.6 ps, against a mean of
+  343.6 ps). The limit keeps the macros' 50 ps input hold inside their lead; here the earliest register
+  (319.8 ps) still follows the latest macro (231.9 ps) by 87.9 ps, and the sign-off run's clock and hold
+  checks pass. The tree was not changed for it.
+- Setup slack is +4.7 ps at the slow corner (+4.7 ps also at b1feafa, +35.6 ps on the layout of ed23d5f).
+  The worst path runs from the tracker's plan register to port 1's ingress queue; on the extracted wires
+  the worst were at vertical bank 2's address pins (-7.4 ps), which the ECO stage resized to +3.3 ps
+  (runs/18-give-way.rst).
+- Hold buffers: 4,102 from the route stage and 114 from the ECO stage, against an aim of 2,000 (4,309 at
+  b1feafa, 3,611 on the layout of ed23d5f). In release 1.0, about 3,000 of its 3,755 were on functional
+  paths between gated clock branches and input ports. A register tree built to a 15 ps skew goal gave more
+  hold buffers (4,238 against 3,608 at the route stage, runs/11-release-1.0.rst), so the default tree was
+  kept, with at most 100 um between clock cells.
+- Global routing overflow: 24,876 tracks on 19,688 gcell edges before repair (9,368 at b1feafa, 8,360 in
+  release 1.0), every edge with free tracks; the router puts the most crowded gcells near (93.5, 49.0) um.
+  It was not removed; detailed routing leaves no violation, after one round of rerouting where needed.
+- The vertical group's strip write register (`u_strip_store.g_held[4]`) spreads over x 12 to 245 um
+  instead of standing beside the group; holding it in the gap made congestion worse in an old floorplan,
+  and it was not tried in this one.
+- The design holds 95,483 cells after synthesis at `LINES` = 4 (91,466 in release 1.0), about twice the
+  estimate of 48,000, with 25,262 registers, most of them in the region half-buffers and the write-back
   queue. Only `LINES` = 4 is implemented. From the unit counts of release 1.0, `LINES` = 2 would give
   about 86,700 cells at half the throughput target and `LINES` = 8 about 101,000, over the ceiling, so
   `LINES` stays at 4 (doc/plan.rst).
