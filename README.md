@@ -61,10 +61,10 @@ folder, started at 00:29 UTC on 2026-12-26, built both builds and ran the frozen
 pending items. The late build's whole run followed in the same command, from 02:55 to 05:02 UTC: SIGNOFF OPEN, 24
 checks passed, open only the same pending items, no cell moved. The pin-order checks and the engine's unit
 test on the late change passed, and both hand-offs read back PASS, but the own checks failed on both builds
-in one item, the register clock skew (76.7 ps at the slow corner against the check's 60 ps; second open item
-below), so the command ended with exit status 2 at 05:08 UTC.
+in one item, the register clock skew (76.7 ps at the slow corner against the check's 60 ps; see the open
+items below), so the command ended with exit status 2 at 05:08 UTC.
 The clone stood outside the project folder, so both runs marked the lock check not applicable; `signoff run
---only lock` of both configurations, from a clone of aba54d9 beside the specification, passed.
+--only lock` of both configurations, from a clone of aba54d9 beside the specification's limits, passed.
 Later commits change documents and records only. Commits c26b0d4 to da10f56 changed the tracker and the
 crossing control for the four-column window; their layout missed setup by 49.3 ps, and f70de2e reverts them
 (runs/17-left-crossing.rst). This is not a release.
