@@ -110,15 +110,15 @@ grow.
 Clocking at the boundary
 ------------------------
 
-The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan
-shift, and must keep running during reset. It enters at the centre of the south edge and feeds one tree
-inside, in which the macros are clocked ahead of the registers. At the slow corner, in the layout of
-commit aba54d9, the registers' clock arrives 319.8 to 396.6 ps after the ``clk`` pin (mean 343.6 ps, 76.7
-ps of spread, over the check's limit of 60 ps) and the macros' 216.5 to 231.9 ps after it, so the macros
-lead by about 121 ps. At the fast corner the registers' clock arrives 183.1 to 238.1 ps after the pin (mean
-201.2 ps, 55.0 ps of spread) and the macros' 133.0 to 142.5 ps, a lead of about 64 ps. These are the
-project's clock check (``make check-clock``, derates off) on that layout (record *Give-way only to a side
-that can go on, and the layout of aba54d9*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
+The block has one synchronous domain. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan shift,
+and must keep running during reset. It enters at the centre of the south edge and feeds one tree inside, in
+which the macros are clocked ahead of the registers. At the slow corner, in the layout of commit aba54d9, the
+registers' clock arrives 319.8 to 396.6 ps after the ``clk`` pin (mean 343.6 ps, 76.7 ps of spread, over the
+check's limit of 60 ps) and the macros' 216.5 to 231.9 ps after it, so the macros lead by about 121 ps. At the
+fast corner the registers' clock arrives 183.1 to 238.1 ps after the pin (mean 201.2 ps, 55.0 ps of spread)
+and the macros' 133.0 to 142.5 ps, a lead of about 64 ps. These are the project's clock check (``make
+check-clock``, derates off) on that layout (record *Give-way only to a side that can go on, and the layout of
+aba54d9*). The hand-off Liberty views give the delay from the ``clk`` pin to the registers' mean arrival at
 each corner.
 Balance your tree to that delay, so that the neighbouring cores' and write buffer's registers see the edge
 that the budgets assume.

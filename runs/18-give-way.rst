@@ -108,8 +108,8 @@ in this layout.
 The layout
 ----------
 
-The frozen build and the late change came from one ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` in a
-clean clone of aba54d9 with an empty build folder, started at 00:29 UTC on 2026-12-26. The flow ran
+The frozen build and the late change came from one ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` in
+a clean clone of aba54d9 with an empty build folder, started at 00:29 UTC on 2026-12-26. The flow ran
 unchanged (4 threads) from 00:29 to 00:48. Synthesis gave 95,483 cells (95,292 at b1feafa), and the floorplan
 stage kept the frozen outline (core derived from the cell area: 328.752 x 205.470 um, as at b1feafa).
 
@@ -165,11 +165,10 @@ The same command then ran the frozen build's whole run (``signoff run signoff/db
 
 Setup slack +4.7 ps (b1feafa: +4.7), hold +6.1 ps (+7.1), IR drop 1.27% on VDD and 1.50% on VSS (1.30% and
 1.52%), 129.1 mW (128.8), all on the macros' typical views and stated power, so estimates. The worst setup
-path runs from the tracker's plan register to port 1's ingress queue; a dozen
-inverters and buffers on its last wires take about 0.3 ns of it. The open checks
-are the pending items alone: the ``whole_picture+vertical_windows`` run on the RTL and on both netlists
-(window c, 461), and coverage and mutants, which cannot run while it fails. The split-band chain passed in
-the bench and on both netlists.
+path runs from the tracker's plan register to port 1's ingress queue; a dozen inverters and buffers on its
+last wires take about 0.3 ns of it. The open checks are the pending items alone: the
+``whole_picture+vertical_windows`` run on the RTL and on both netlists (window c, 461), and coverage and
+mutants, which cannot run while it fails. The split-band chain passed in the bench and on both netlists.
 
 The clone stood outside the project folder, so the run found no specification limits beside it and marked
 the lock check not applicable (23 passed, against 24 with the lock at b1feafa). ``signoff run
@@ -201,14 +200,13 @@ The command then ran the own checks on both builds. SLVT 14.09% of 121,136 stand
 check, and a shift through all eight chains of 3,157 or 3,158 flops with no wrong bit all pass. The clock
 check fails on both builds: register skew 76.7 ps at the slow corner (late 76.6 ps) against its limit of 60
 ps, with registers 319.8 to 396.6 ps after the ``clk`` pin (mean 343.6 ps) and macros 216.5 to 231.9 ps. A
-listing of the latest arrivals (a copy of the check's script with a print added, run on the same layout)
-puts the tail in the crossing control's slot and tile buffers: the 55 registers above
-380 ps are all in ``u_writeback.u_crossing``, the latest 44 in ``g_tile[1].g_half[0].u_buffer.right``.
-At the fast corner the check passes, 55.0 ps (183.1 to 238.1 ps; macros 133.0 to 142.5 ps). The engine's
-unit test on the late change passed (3,997, 3,997 and 3,996 passes at seeds 1 to 3, no failure), both
-pin-order checks passed, and ``make handoff-gather`` read back both hand-offs with every item PASS. The
-command ended with exit status 2 at 05:08 UTC, from the clock check alone. ``--record`` wrote both builds'
-figures to runs/signoff.csv.
+listing of the latest arrivals (a copy of the check's script with a print added, run on the same layout) puts
+the tail in the crossing control's slot and tile buffers: the 55 registers above 380 ps are all in
+``u_writeback.u_crossing``, the latest 44 in ``g_tile[1].g_half[0].u_buffer.right``. At the fast corner the
+check passes, 55.0 ps (183.1 to 238.1 ps; macros 133.0 to 142.5 ps). The engine's unit test on the late change
+passed (3,997, 3,997 and 3,996 passes at seeds 1 to 3, no failure), both pin-order checks passed, and ``make
+handoff-gather`` read back both hand-offs with every item PASS. The command ended with exit status 2 at 05:08
+UTC, from the clock check alone. ``--record`` wrote both builds' figures to runs/signoff.csv.
 
 What is open
 ------------

@@ -41,28 +41,27 @@ those slacks, the IR drop and the power are estimates.
 
 ## Status
 
-**The RTL of commit aba54d9 mends the defects at the ports found after release 1.0 but one, and both builds
-of its new layout are signed off except for the pending items.** The configuration table holds a third picture
-until the current one is done, takes a returning owner's copy after any number of pictures, filters
-pictures 4,096 samples wide, and drops a waiting picture when an owner offers a copy later than the latest
-picture taken; events leave through one queue, at most 129 cycles out of the order made, and none is lost,
-each port's own events in the order made; each stray event names its own side's picture; a port assembles
-its next side while a complete one waits; the engine serves sides that waited first, so that the whole
-4K picture is back above its release 1.0 figure; and a first side well ahead of its partner gives way at its
-write register only to a side that can go on at once, so the bench's split-band picture, on which every port
-stopped for good at b1feafa, is filtered (runs/12-port-mends.rst, runs/14-event-order.rst,
-runs/15-grant-order.rst, runs/16-stray-order.rst, runs/18-give-way.rst). The four-column vertical-only
-window (461 against 500) is not met, so the `whole_picture+vertical_windows` run fails (first open item
-below).
+**The RTL of commit aba54d9 mends the defects at the ports found after release 1.0 but one, and both builds of
+its new layout are signed off except for the pending items; the own clock-skew check fails on both.** The
+configuration table holds a third picture until the current one is done, takes a returning owner's copy after
+any number of pictures, filters pictures 4,096 samples wide, and drops a waiting picture when an owner offers
+a copy later than the latest picture taken; events leave through one queue, at most 129 cycles out of the
+order made, and none is lost, each port's own events in the order made; each stray event names its own side's
+picture; a port assembles its next side while a complete one waits; the engine serves sides that waited first,
+so that the whole 4K picture is back above its release 1.0 figure; and a first side well ahead of its partner
+gives way at its write register only to a side that can go on at once, so the bench's split-band picture, on
+which every port stopped for good at b1feafa, is filtered (runs/12-port-mends.rst, runs/14-event-order.rst,
+runs/15-grant-order.rst, runs/16-stray-order.rst, runs/18-give-way.rst). The four-column vertical-only window
+(461 against 500) is not met, so the `whole_picture+vertical_windows` run fails (first open item below).
 
 One `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of aba54d9 with an empty build
 folder, started at 00:29 UTC on 2026-12-26, built both builds and ran the frozen build's whole sign-off from
 00:56 to 02:55 UTC: SIGNOFF OPEN, 23 checks passed, open only bench, coverage, mutants and gatesim, the
-pending items. The late build's whole run followed in the same command, from 02:55 to 05:02 UTC: SIGNOFF OPEN, 24
-checks passed, open only the same pending items, no cell moved. The pin-order checks and the engine's unit
-test on the late change passed, and both hand-offs read back PASS, but the own checks failed on both builds
-in one item, the register clock skew (76.7 ps at the slow corner against the check's 60 ps; see the open
-items below), so the command ended with exit status 2 at 05:08 UTC.
+pending items. The late build's whole run followed in the same command, from 02:55 to 05:02 UTC: SIGNOFF OPEN,
+24 checks passed, open only the same pending items, no cell moved. The pin-order checks and the engine's unit
+test on the late change passed, and both hand-offs read back PASS, but the own checks failed on both builds in
+one item, the register clock skew (76.7 ps at the slow corner against the check's 60 ps; see the open items
+below), so the command ended with exit status 2 at 05:08 UTC.
 The clone stood outside the project folder, so both runs marked the lock check not applicable; `signoff run
 --only lock` of both configurations, from a clone of aba54d9 beside the specification's limits, passed.
 Later commits change documents and records only. Commits c26b0d4 to da10f56 changed the tracker and the
